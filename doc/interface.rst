@@ -274,7 +274,8 @@ word is sent first. Packets follow each other without gaps while tx_ready is hig
      - 4'h1
      - 4'h2
    * - 59:48
-     - line number in the frame, 0 for the first line after VSYNC
+     - line number in the frame, 0 for the first active line after a change
+       of VSYNC
      - 0
    * - 47:36
      - pixels in the line
@@ -496,7 +497,7 @@ signature analyser of the reference on RAM tests (feedback from register stages
 The register starts at 0 and its bit i is stage i + 1. A run takes about 7,700
 core cycles. When it ends, bist_done and bist_pass are set, every line slot is
 empty, the audio stays muted until its buffer has refilled to half, and the
-receive path is released. Traffic resumes with the next whole line.
+receive path is released. Traffic resumes with the first line of the next frame.
 
 Resets
 ------
@@ -526,9 +527,10 @@ receive path's reset is released only after the core side has acknowledged it,
 so it always lasts at least three core cycles and three character cycles. While
 the receive path is in reset, the core drops the line in progress, stops filling
 the audio buffer and holds both FIFOs empty. The packet on the link is finished
-normally. A line that was whole before the reset is still sent. The decoder
-writes again from the first video guard band after the release, so the first
-line after it is whole.
+normally. A line that was whole before the reset is still sent. After the
+release the decoder writes nothing until the first line of the next frame (the
+first active line after a change of VSYNC), so that every line packet after a
+reset is whole and carries its true line number.
 
 No port accepts a transfer while the logic behind it is in reset: tx_valid is low
 during a chip reset, SPI frames are ignored until rst_n has been high for 1 us,
