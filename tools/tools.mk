@@ -1,0 +1,20 @@
+SYNTH = gatesyn
+PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+run_pnr = $(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
+
+$(BUILD_DIR)/1_synth.v: $(STAMP)/1_synth
+	$(SYNTH) tools/synth.tcl $@ $(REPORT_DIR) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
+	$(call run_pnr,flow/synth_report.tcl,1_synth_report)
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP)/2_floorplan
+	$(call run_pnr,flow/floorplan.tcl,2_floorplan)
+
+$(BUILD_DIR)/3_scan.odb: $(STAMP)/3_scan
+	$(call run_pnr,flow/scan_swap.tcl,3_scan)
+
+$(BUILD_DIR)/4_pdn.odb: $(STAMP)/4_pdn
+	$(call run_pnr,flow/pdn.tcl,4_pdn)
+
+$(BUILD_DIR)/5_place.odb: $(STAMP)/5_place
+	$(call run_pnr,flow/place.tcl,5_place)
