@@ -76,34 +76,37 @@ Data path
        aif_channels[2:0], aif_rate[2:0]; avi_valid, avi_format[1:0];
        bch_corrected, bch_uncorrectable (one-cycle pulses)
    * - video_cdc
-     - clk_char side: vid_valid, vid_data, rx_reset_n (raw receive-path
-       reset); clk_core side: rd_ready
-     - core side: rd_valid, rd_data[52:0], rx_held (core holds the FIFO
-       empty for a receive-path reset); char side: char_release (the char side
-       may leave reset)
+     - char side (own subtree): char_rst_n, rx_request, vid_valid, vid_data;
+       core side: core_rst_n, rd_ready
+     - char side: wr_blocked; core side: rd_valid, rd_data[52:0], rd_held
    * - pixel_lane #(PHASE) x LANES
      - clk_front, clk_back, in_valid, in_data[52:0], cfg_format[1:0],
        cfg_matrix[143:0], cfg_offset_y[11:0], cfg_offset_c[11:0],
        cfg_offset_out[29:0], cfg_chroma[15:0], single_lane
      - in_ready, out_valid, out_pixel[23:0], out_flags[4:0]
    * - line_buffer
-     - lane outputs; rd interface from packetizer; mem_block, slots_clear;
-       BIST bus
+     - clk (control), clk_bank[4:0] (the wrappers of each bank of three
+       macros), lane outputs, single_lane, rx_held, line_start, word_ready,
+       mem_block, slots_clear, test_mode, BIST bus
      - line_avail, line_pixels[11:0], line_number[11:0], line_first;
        word_valid, word_data[47:0], word_last; lb_idle; st_drop_overrun,
-       st_drop_long, st_drop_rate (pulses), st_too_fast (pulse),
-       st_last_line[27:0]; BIST read data of 15 macros
+       st_drop_long, st_drop_rate, st_too_fast (pulses), st_last_line[27:0];
+       bist_dout[719:0]
    * - audio
-     - clk_char side: aud_valid, aud_data, acr_valid, acr_n, acr_cts,
-       aif_valid, aif_channels, aif_rate, rx_reset_n; core side: take_ready,
-       cfg_audio_enable, mem_block, flush (BIST); BIST bus
-     - samples_due[9:0], frame_channels[3:0], sample_valid, sample_data[31:0];
-       st_muted, st_flush (pulse), st_acr_n, st_acr_cts, st_increment[31:0],
-       st_channels[2:0], st_rate[2:0]; rx_held_audio, char_release_audio;
-       BIST read data of 2 macros
+     - char side: char_rst_n, rx_request, aud_valid, aud_data, acr_valid,
+       acr_n, acr_cts, aif_valid, aif_channels, aif_rate; core side:
+       core_rst_n, test_mode, cfg_audio_enable, mem_block, bist_active, flush,
+       take, take_count[5:0], sample_ready, BIST bus
+     - char side: wr_blocked; core side: rx_held, samples_due[9:0],
+       frame_channels[3:0], sample_valid, sample_data[31:0], st_muted,
+       st_flush, st_acr_n, st_acr_cts, st_increment[31:0], st_channels[2:0],
+       st_rate[2:0], bist_dout[63:0]
    * - packetizer
-     - line buffer read interface; audio take interface; tx_ready; hold
-     - tx_data[63:0], tx_valid; idle; st_line_sent (pulse)
+     - line_avail, line_pixels, line_number, line_first, word_valid,
+       word_data, word_last, samples_due, frame_channels, sample_valid,
+       sample_data, tx_ready, hold
+     - line_start, word_ready, take, take_count, sample_ready, tx_data[63:0],
+       tx_valid, idle, st_line_sent
 
 Video word (vid_data, rd_data): [47:24] pixel 0, [23:0] pixel 1 (each {c2, c1,
 c0}), [48] first line of a frame, [49] first pair of a line, [50] last pair of a
@@ -113,6 +116,16 @@ words were dropped before this one because the FIFO was full).
 Lane flags (out_flags): [0] first pixel of a line, [1] last pixel of a line, [2]
 first line of a frame, [3] lost (as above), [4] pixel phase (0 even, 1 odd).
 
+The two lanes run in lockstep: both take every pair that video_cdc offers, and
+video_cdc's rd_ready is lane 0's in_ready. After a last pair a lane holds
+in_ready low for two cycles while its filter window flushes.
+
+The crossing FIFOs (``hsb_async_fifo``) keep their pointers through a
+receive-path reset. The write side blocks writes on the request, waits until the
+read side has caught up with the frozen write pointer and has acknowledged, and
+keeps wr_blocked high until the acknowledge has dropped again. clock_reset holds
+the decoder in reset while either FIFO's wr_blocked is high.
+
 Control
 -------
 
@@ -121,15 +134,16 @@ Control
 
    * - unit
      - function
-   * - spi_slave (clk_spi)
+   * - spi_slave (clk_spi, clk_core)
      - SPI mode 0 frame logic, cleared while spi_cs_n is high; write request
        {addr, data} and read request {addr} held in registers that spi_cs_n does
-       not clear, passed to regs by hsb_cdc_word; read data returned by
-       hsb_cdc_word and captured at the rising edge that launches the dummy
-       byte's last bit
-   * - regs (clk_core)
-     - register file of the interface specification; counts the status pulses;
-       drives the cfg_ signals and the BIST start pulse
+       not clear and passed to the core by hsb_cdc_word; the register value,
+       held in the core, is loaded into the shift register at the rising edge
+       that launches the dummy byte's last bit
+   * - regs (clk_core, clk_char)
+     - register file of the interface specification; crosses the decoder's
+       AVI and BCH events and the PHY status bits itself; counts the status
+       pulses; drives the cfg_ signals and the BIST start pulse
    * - mbist (clk_core)
      - March C- controller, one comparator and signature register for each of
        the 17 macros; entry and exit sequence below
@@ -138,8 +152,37 @@ Control
        stagger counter, reset synchronizers and the receive-path reset
 
 BIST entry and exit (mbist): on start, raise rx_hold and pkt_hold; wait until
-rx_held (both FIFOs), the packetizer's idle and the line buffer's lb_idle; raise
-mem_block (functional enables low) for one cycle; raise bist_en with bist_men
-low for one cycle; run the March elements; drop bist_men for one cycle, drop
-bist_en, wait one more cycle; pulse slots_clear and the audio flush; drop
-mem_block, pkt_hold and rx_hold.
+both FIFOs are held, the packetizer is idle and the line buffer reports lb_idle;
+raise mem_block and bist_active and pulse the audio flush; hold every enable low
+for one cycle; raise bist_en with bist_men low for one cycle; run the March
+elements; drop bist_men for one cycle, drop bist_en, wait one more cycle; pulse
+slots_clear; drop mem_block, bist_active, pkt_hold and rx_hold.
+
+Clock subtrees
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - subtree
+     - clock
+     - registers
+   * - decoder
+     - clk_char
+     - decoder, RX PHY rx_clk, status crossings in regs
+   * - video_char, audio_char
+     - clk_char
+     - write sides of the two crossing FIFOs, ACR counter
+   * - spi
+     - clk_spi
+     - SPI frame logic
+   * - lane0_front, lane0_back, lane1_front, lane1_back
+     - clk_core
+     - the two halves of each pixel lane
+   * - line_buffer, bank0 to bank4
+     - clk_core
+     - line buffer control and read mux; the SRAM wrappers of macros 3b to
+       3b + 2
+   * - audio, packetizer, regs, mbist
+     - clk_core
+     - the core side of each unit; packetizer also serializer PHY tx_clk

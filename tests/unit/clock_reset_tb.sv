@@ -246,7 +246,7 @@ module clock_reset_tb;
     #50;
     for (int t = 0; t < SUBTREES; t++) begin
       int expected;
-      if (t == TREE_DECODER || t == TREE_AUDIO_CHAR) expected = char_edges;
+      if (t == TREE_DECODER || t == TREE_AUDIO_CHAR || t == TREE_VIDEO_CHAR) expected = char_edges;
       else if (t == TREE_SPI) expected = spi_edges;
       else expected = core_edges;
       check(functional_edges[t] == expected, $sformatf("subtree %0d: %0d edges, expected %0d", t, functional_edges[t],

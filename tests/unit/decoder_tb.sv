@@ -11,7 +11,7 @@ module decoder_tb;
   } packet_t;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [59:0] rx_char = '0;
   logic        vid_valid;
   logic [51:0] vid_data;
@@ -77,13 +77,15 @@ module decoder_tb;
   int          bad_seen;
 
   always @(posedge clk) begin
-    if (vid_valid) video_seen.push_back(vid_data);
-    if (aud_valid) audio_seen.push_back(aud_data);
-    if (acr_valid) acr_seen.push_back({acr_n, acr_cts});
-    if (aif_valid) aif_seen.push_back({aif_channels, aif_rate});
-    if (avi_valid) avi_seen.push_back(avi_format);
-    if (bch_corrected) fixed_seen++;
-    if (bch_uncorrectable) bad_seen++;
+    if (rst_n) begin
+      if (vid_valid) video_seen.push_back(vid_data);
+      if (aud_valid) audio_seen.push_back(aud_data);
+      if (acr_valid) acr_seen.push_back({acr_n, acr_cts});
+      if (aif_valid) aif_seen.push_back({aif_channels, aif_rate});
+      if (avi_valid) avi_seen.push_back(avi_format);
+      if (bch_corrected) fixed_seen++;
+      if (bch_uncorrectable) bad_seen++;
+    end
   end
 
   // encoders
@@ -333,7 +335,7 @@ module decoder_tb;
     video_line(16);
 
     hsync = 1'b1;
-    blank(10);
+    blank(11);
     packets = '{acr(20'd6272, 20'd140625), infoframe(8'h82, 8'h02, 8'h0d, 8'h40, 8'h28, 0), audio(1, 4'b1111)};
     island(packets);
     hsync = 1'b0;
@@ -350,7 +352,7 @@ module decoder_tb;
     blank(13);
     video_line(16);
 
-    blank(8);
+    blank(7);
     packets = '{infoframe(8'h82, 8'h02, 8'h0d, 8'h40, 8'h00, 1), audio(1, 4'b0110), empty_packet(8'h03, 8'h00, 8'h00),
                 infoframe(8'h82, 8'h02, 8'h0d, 8'h20, 8'h00, 0), infoframe(8'h82, 8'h02, 8'h0d, 8'h60, 8'h00, 0)};
     packets[1].body_error[1][17] = 1'b1;

@@ -1,0 +1,279 @@
+source flow/common.tcl
+read_views
+read_verilog $build/1_synth.v
+link_design $design
+read_sdc $::env(FUNC_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [$db getTech]
+
+proc um {value} { expr {round($value * $::dbu)} }
+proc master_area {name} {
+    set master [$::db findMaster $name]
+    expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
+}
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+proc snap {value step} { expr {round($value / $step) * $step} }
+
+# measured cell area and what scan adds to it
+set keep_patterns $::env(SCAN_KEEP)
+set cell_area 0.0
+set scan_area 0.0
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} continue
+    set area [master_area [$master getName]]
+    set cell_area [expr {$cell_area + $area}]
+    if {![regexp {^sg13g2_(dfrbpq?)_(\d)$} [$master getName] -> kind drive]} continue
+    set kept 0
+    foreach pattern $keep_patterns {
+        if {[string match $pattern [$inst getName]]} { set kept 1 }
+    }
+    if {$kept} continue
+    incr swapped
+    set scan_area [expr {$scan_area + [master_area sg13g2_s${kind}_$drive] - $area}]
+}
+
+set sram_height [expr {[[$db findMaster $::env(LINE_SRAM)] getHeight] / double($dbu)}]
+set line_width [expr {[[$db findMaster $::env(LINE_SRAM)] getWidth] / double($dbu)}]
+set audio_width [expr {[[$db findMaster $::env(AUDIO_SRAM)] getWidth] / double($dbu)}]
+set line_srams {}
+set audio_srams {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $::env(LINE_SRAM)} { dict set line_srams [$inst getName] $inst }
+    if {$master eq $::env(AUDIO_SRAM)} { dict set audio_srams [$inst getName] $inst }
+}
+set line_srams [lmap name [lsort -dictionary [dict keys $line_srams]] { dict get $line_srams $name }]
+set audio_srams [lmap name [lsort -dictionary [dict keys $audio_srams]] { dict get $audio_srams $name }]
+set macro_area [expr {([llength $line_srams] * $line_width + [llength $audio_srams] * $audio_width) * $sram_height}]
+
+# die and core
+set planned [expr {($cell_area + $scan_area) * (1.0 + $::env(GROWTH))}]
+set core_area [expr {$planned / $::env(UTILIZATION) + $macro_area}]
+set core_side [expr {sqrt($core_area)}]
+set band [expr {$::env(SEAL_RING) + $::env(BOND_PAD) + $::env(PAD_CELL) + $::env(CORE_RING)}]
+set area_side [snap_up [expr {$core_side + 2 * $band}] 1.0]
+
+# the south side holds the most pads, each with a filler beside it
+set south_pads [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] \
+    {^u_pad_(test|scan|vdd_south|vss_south|iovdd_south|iovss_south)}]]
+set pad_side [expr {2 * ($::env(SEAL_RING) + $::env(BOND_PAD) + $::env(PAD_CELL)) + $south_pads * 80 + $south_pads + 1}]
+
+# each SRAM strip leaves a routing channel between its ends and the core edge
+set strip_width [expr {3 * $line_width + 2 * $::env(SRAM_GAP)}]
+set strip_side [snap_up [expr {$strip_width + 2 * $::env(STRIP_CHANNEL) + 2 * $band}] 1.0]
+set die_side [expr {max($area_side, $pad_side, $strip_side)}]
+set core_x0 [snap_up $band $::env(TRACK_X)]
+set core_y0 [snap_up $band $::env(TRACK_Y)]
+set core_x1 [expr {floor(($die_side - $band) / $::env(TRACK_X)) * $::env(TRACK_X)}]
+set core_y1 [expr {floor(($die_side - $band) / $::env(TRACK_Y)) * $::env(TRACK_Y)}]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_side $die_side] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_pitch $::env(TRACK_X) -y_pitch $::env(TRACK_Y) -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+proc place_fixed {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation 0 0
+    set box [$inst getBBox]
+    $inst setLocation [expr {[um $x] - [$box xMin]}] [expr {[um $y] - [$box yMin]}]
+    $inst setPlacementStatus FIRM
+}
+
+proc inst {name} {
+    set found [$::block findInst $name]
+    if {$found eq "NULL"} { error "no instance $name" }
+    return $found
+}
+
+# pad ring
+set ring_offset [expr {$::env(SEAL_RING) + $::env(BOND_PAD)}]
+set pad_depth $::env(PAD_CELL)
+set ring_start [expr {$ring_offset + $pad_depth}]
+set ring_end [expr {$die_side - $ring_offset - $pad_depth}]
+set pad_width 80
+set sides {
+    south {R0 1 0}
+    north {MX 1 0}
+    west {R270 0 1}
+    east {R90 0 1}
+}
+
+proc row_place {side position} {
+    lassign [dict get $::sides $side] orient along_x along_y
+    switch $side {
+        south { return [list $position $::ring_offset $orient] }
+        north { return [list $position [expr {$::die_side - $::ring_offset - $::pad_depth}] $orient] }
+        west { return [list $::ring_offset $position $orient] }
+        east { return [list [expr {$::die_side - $::ring_offset - $::pad_depth}] $position $orient] }
+    }
+}
+
+proc pads_matching {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [$inst getName]]} { lappend found [$inst getName] }
+    }
+    return [lsort -dictionary $found]
+}
+
+# spread the named pads evenly between two positions, in order
+proc spread_pads {side names start end} {
+    set count [llength $names]
+    set gap [expr {floor(($end - $start - $count * $::pad_width) / ($count + 1))}]
+    if {$gap < 1} { error "$side: [llength $names] pads do not fit" }
+    set position [expr {$start + $gap}]
+    foreach name $names {
+        place_fixed [inst $name] {*}[row_place $side $position]
+        dict lappend ::occupied $side [list $position [expr {$position + $::pad_width}]]
+        set position [expr {$position + $::pad_width + $gap}]
+    }
+}
+
+set occupied {}
+spread_pads north [list u_pad_iovdd_north u_pad_vdd_north_0 u_pad_vss_north_0 u_pad_clk_core u_pad_rst_n \
+    u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso u_pad_vdd_north_1 u_pad_vss_north_1 u_pad_iovss_north] \
+    $ring_start $ring_end
+spread_pads south [concat u_pad_iovss_south u_pad_vdd_south u_pad_test_clk u_pad_test_mode u_pad_scan_en \
+    [pads_matching u_pad_scan_in_*] [pads_matching u_pad_scan_out_*] u_pad_vss_south u_pad_iovdd_south] \
+    $ring_start $ring_end
+
+# PHYs centred on their edge, cell side facing the core; the west and east
+# supply pads stand beside them
+set phy_length 1400
+set phy_depth 250
+set phy_y [snap [expr {$die_side / 2.0 - $phy_length / 2.0}] 21.0]
+place_fixed [inst u_rx_phy] $::env(SEAL_RING) $phy_y R0
+place_fixed [inst u_ser_phy] [expr {$die_side - $::env(SEAL_RING) - $phy_depth}] $phy_y R180
+foreach side {west east} {
+    dict lappend occupied $side [list $phy_y [expr {$phy_y + $phy_length}]]
+    spread_pads $side [list u_pad_vdd_$side] $ring_start $phy_y
+    spread_pads $side [list u_pad_vss_$side] [expr {$phy_y + $phy_length}] $ring_end
+}
+
+# corners and fillers
+set corner [$db findMaster sg13g2_Corner]
+foreach {name x y orient} [list \
+    corner_south_west $ring_offset $ring_offset R0 \
+    corner_south_east $ring_end $ring_offset MY \
+    corner_north_west $ring_offset $ring_end MX \
+    corner_north_east $ring_end $ring_end R180] {
+    place_fixed [odb::dbInst_create $block $corner $name] $x $y $orient
+}
+
+set fillers {sg13g2_Filler10000 50 sg13g2_Filler4000 20 sg13g2_Filler2000 10 sg13g2_Filler1000 5 sg13g2_Filler400 2 sg13g2_Filler200 1}
+set filler_count 0
+foreach side {north south west east} {
+    set position $ring_start
+    foreach span [concat [lsort -real -index 0 [dict get $occupied $side]] [list [list $ring_end $ring_end]]] {
+        lassign $span from to
+        while {$position < $from - 1e-6} {
+            foreach {name width} $fillers {
+                if {$position + $width <= $from + 1e-6} break
+            }
+            set filler [odb::dbInst_create $block [$db findMaster $name] io_fill_${side}_[incr filler_count]]
+            place_fixed $filler {*}[row_place $side $position]
+            set position [expr {$position + $width}]
+        }
+        set position [expr {max($position, $to)}]
+    }
+}
+
+# ports on the outer pins of their pads and PHYs
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isCore]} continue
+        set layer [$tech findLayer [expr {[$master isBlock] ? "Metal3" : "TopMetal2"}]]
+        set box [$iterm getBBox]
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $pin setPlacementStatus FIRM
+        break
+    }
+}
+
+# SRAM strips: one along the north edge facing south, then two back-to-back
+# pairs facing outward, leaving three bands for the cells
+set gap $::env(SRAM_GAP)
+set core_height [expr {$core_y1 - $core_y0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set cell_band [expr {($core_height - 5 * $sram_height - 2 * $gap) / 3.0}]
+set strip_x [snap [expr {$core_x0 + ($core_width - $strip_width) / 2.0}] $::env(TRACK_X)]
+set strips [list \
+    [expr {$core_y1 - $sram_height}] R0 \
+    [expr {$core_y0 + 2 * $cell_band + 3 * $sram_height + 2 * $gap}] MX \
+    [expr {$core_y0 + 2 * $cell_band + 2 * $sram_height + $gap}] R0 \
+    [expr {$core_y0 + $cell_band + $sram_height + $gap}] MX \
+    [expr {$core_y0 + $cell_band}] R0]
+
+proc place_sram {inst x y orient} {
+    set x [snap $x $::env(TRACK_X)]
+    set y [expr {floor($y / $::env(TRACK_Y)) * $::env(TRACK_Y)}]
+    place_fixed $inst $x $y $orient
+
+    # halos: the wider one on the pin edge
+    set halo $::env(SRAM_HALO)
+    set pin_halo $::env(SRAM_PIN_HALO)
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($::dbu) - $halo}]
+    set x1 [expr {[$box xMax] / double($::dbu) + $halo}]
+    set y0 [expr {[$box yMin] / double($::dbu) - ($orient eq "R0" ? $pin_halo : $halo)}]
+    set y1 [expr {[$box yMax] / double($::dbu) + ($orient eq "MX" ? $pin_halo : $halo)}]
+    create_blockage -region [list [expr {max($x0, $::core_x0)}] [expr {max($y0, $::core_y0)}] \
+        [expr {min($x1, $::core_x1)}] [expr {min($y1, $::core_y1)}]]
+}
+
+set index 0
+foreach {y orient} $strips {
+    for {set column 0} {$column < 3} {incr column} {
+        set x [expr {$strip_x + $column * ($line_width + $gap)}]
+        place_sram [lindex $line_srams $index] $x $y $orient
+        incr index
+    }
+}
+
+# audio SRAMs side by side at the west end of the south band, facing north
+set x $core_x0
+foreach inst $audio_srams {
+    place_sram $inst $x $core_y0 MX
+    set x [expr {$x + $audio_width + $gap}]
+}
+
+cut_rows -halo_width_x $::env(SRAM_HALO) -halo_width_y $::env(SRAM_HALO)
+
+# the derivation, for the floorplan document
+set out [open $reports/floorplan.txt w]
+puts $out [format "%-28s %12.0f" "cell area, synthesis (um2)" $cell_area]
+puts $out [format "%-28s %12d" "flip-flops to swap" $swapped]
+puts $out [format "%-28s %12.0f" "scan swap (um2)" $scan_area]
+puts $out [format "%-28s %12.0f" "planned with growth (um2)" $planned]
+puts $out [format "%-28s %12.0f" "SRAM area (um2)" $macro_area]
+puts $out [format "%-28s %12.0f" "core area wanted (um2)" $core_area]
+puts $out [format "%-28s %12.2f x %.2f" "core (um)" $core_width $core_height]
+puts $out [format "%-28s %12.2f" "die side, cell area (um)" $area_side]
+puts $out [format "%-28s %12d" "pads on the south side" $south_pads]
+puts $out [format "%-28s %12.2f" "die side, south pads (um)" $pad_side]
+puts $out [format "%-28s %12.2f" "die side, strip channels (um)" $strip_side]
+puts $out [format "%-28s %12.2f" "die side (um)" $die_side]
+puts $out [format "%-28s %12.3f" "die area (mm2)" [expr {$die_side * $die_side / 1e6}]]
+puts $out [format "%-28s %12.2f" "cell band height (um)" $cell_band]
+puts $out [format "%-28s %12.2f" "strip side channels (um)" [expr {$strip_x - $core_x0}]]
+puts $out [format "%-28s %12.1f%%" "utilization at synthesis" [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+puts $out [format "%-28s %12.1f%%" "utilization planned" [expr {100 * $planned / ($core_width * $core_height - $macro_area)}]]
+close $out
+
+write_stage 2_floorplan

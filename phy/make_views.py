@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+"""Write the LEF and Liberty views of the two PHY black boxes.
+
+Run from the project's root: python3 phy/make_views.py
+"""
+
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+
+DEPTH = 250.0
+LENGTH = 1400.0
+TRACK_Y = 0.42
+PIN_PITCH = 24 * TRACK_Y
+PIN_DEPTH = 1.0
+PIN_WIDTH = 0.2
+ANALOG_PITCH = 40 * TRACK_Y
+ANALOG_WIDTH = 2.0
+
+# the cell side faces east at R0: west PHY at R0, east PHY at R180
+CORNERS = {
+    "slow_1p08V_125C": {"voltage": 1.08, "temperature": 125, "scale": 1.0},
+    "typ_1p20V_25C": {"voltage": 1.20, "temperature": 25, "scale": 0.66},
+    "fast_1p32V_m40C": {"voltage": 1.32, "temperature": -40, "scale": 0.45},
+}
+
+LOADS = (0.005, 0.02, 0.05, 0.1, 0.2)
+
+
+def bits(name, width):
+    return [f"{name}[{i}]" for i in range(width)] if width > 1 else [name]
+
+
+PHYS = {
+    "hsb_rx_phy": {
+        "analog": bits("hdmi_clk_p", 1) + bits("hdmi_clk_n", 1) + bits("hdmi_d_p", 3) + bits("hdmi_d_n", 3),
+        "analog_dir": "INPUT",
+        "core": bits("rx_enable", 1) + bits("rx_char", 60)[:30] + bits("char_clk", 1) + bits("rx_clk", 1)
+        + bits("rx_char", 60)[30:] + bits("rx_locked", 1),
+        "inputs": {"rx_clk", "rx_enable"},
+    },
+    "hsb_ser_phy": {
+        "analog": ["link_p", "link_n"],
+        "analog_dir": "OUTPUT",
+        "core": bits("tx_enable", 1) + bits("link_up", 1) + bits("tx_data", 64)[:32] + ["tx_clk", "tx_valid", "tx_ready"]
+        + bits("tx_data", 64)[32:],
+        "inputs": {"tx_clk", "tx_valid", "tx_enable"} | set(bits("tx_data", 64)),
+    },
+}
+
+
+def snap(value, grid=0.005):
+    return round(round(value / grid) * grid, 3)
+
+
+def lef(name, phy):
+    core = phy["core"]
+    first = round((LENGTH / 2 - (len(core) - 1) * PIN_PITCH / 2) / TRACK_Y) * TRACK_Y
+    lines = [
+        f"# {name}: abstract view, written by phy/make_views.py",
+        "VERSION 5.8 ;",
+        'BUSBITCHARS "[]" ;',
+        'DIVIDERCHAR "/" ;',
+        "",
+        f"MACRO {name}",
+        "  CLASS BLOCK ;",
+        "  ORIGIN 0 0 ;",
+        f"  FOREIGN {name} 0 0 ;",
+        f"  SIZE {DEPTH:.3f} BY {LENGTH:.3f} ;",
+        "  SYMMETRY X Y R90 ;",
+    ]
+    for index, pin in enumerate(core):
+        y = snap(first + index * PIN_PITCH)
+        direction = "INPUT" if pin.split("[")[0] in phy["inputs"] or pin in phy["inputs"] else "OUTPUT"
+        lines += [
+            f"  PIN {pin}",
+            f"    DIRECTION {direction} ;",
+            "    USE CLOCK ;" if pin in ("rx_clk", "tx_clk", "char_clk") else "    USE SIGNAL ;",
+            "    PORT",
+            "      LAYER Metal3 ;",
+            f"        RECT {DEPTH - PIN_DEPTH:.3f} {snap(y - PIN_WIDTH / 2):.3f} {DEPTH:.3f} {snap(y + PIN_WIDTH / 2):.3f} ;",
+            "    END",
+            f"  END {pin}",
+        ]
+    analog = phy["analog"]
+    first = round((LENGTH / 2 - (len(analog) - 1) * ANALOG_PITCH / 2) / TRACK_Y) * TRACK_Y
+    for index, pin in enumerate(analog):
+        y = snap(first + index * ANALOG_PITCH)
+        lines += [
+            f"  PIN {pin}",
+            f"    DIRECTION {phy['analog_dir']} ;",
+            "    USE ANALOG ;",
+            "    PORT",
+            "      LAYER Metal3 ;",
+            f"        RECT 0.000 {snap(y - ANALOG_WIDTH / 2):.3f} {ANALOG_WIDTH:.3f} {snap(y + ANALOG_WIDTH / 2):.3f} ;",
+            "    END",
+            f"  END {pin}",
+        ]
+    # supply stripes on TopMetal1 along the cell side, reached from the core ring
+    for pin, use, left in (("VSS", "GROUND", DEPTH - 22.0), ("VDD", "POWER", DEPTH - 11.0)):
+        lines += [
+            f"  PIN {pin}",
+            "    DIRECTION INOUT ;",
+            f"    USE {use} ;",
+            "    PORT",
+            "      LAYER TopMetal1 ;",
+            f"        RECT {left:.3f} 0.000 {left + 8.0:.3f} {LENGTH:.3f} ;",
+            "    END",
+            f"  END {pin}",
+        ]
+    lines += [
+        "  OBS",
+        "    LAYER Metal1 ;",
+        f"      RECT 0.000 0.000 {DEPTH:.3f} {LENGTH:.3f} ;",
+        "    LAYER Metal2 ;",
+        f"      RECT 0.000 0.000 {DEPTH:.3f} {LENGTH:.3f} ;",
+        "    LAYER Metal3 ;",
+        f"      RECT {ANALOG_WIDTH + 1.0:.3f} 0.000 {DEPTH - PIN_DEPTH - 1.0:.3f} {LENGTH:.3f} ;",
+        "    LAYER Metal4 ;",
+        f"      RECT 0.000 0.000 {DEPTH:.3f} {LENGTH:.3f} ;",
+        "    LAYER Metal5 ;",
+        f"      RECT 0.000 0.000 {DEPTH:.3f} {LENGTH:.3f} ;",
+        "    LAYER TopMetal1 ;",
+        f"      RECT 0.000 0.000 {DEPTH - 26.0:.3f} {LENGTH:.3f} ;",
+        "  END",
+        f"END {name}",
+        "",
+        "END LIBRARY",
+        "",
+    ]
+    return "\n".join(lines)
+
+
+def table(values):
+    return ", ".join(f"{value:.4f}" for value in values)
+
+
+def output_arc(related, delay, scale):
+    # delay at the largest load is the limit; lighter loads come in under it
+    slope = 0.6
+    delays = [scale * (delay - slope * (LOADS[-1] - load)) for load in LOADS]
+    slews = [scale * (0.08 + 1.5 * load) for load in LOADS]
+    body = [
+        "      timing () {",
+        f'        related_pin : "{related}";',
+        "        timing_type : rising_edge;",
+        "        timing_sense : non_unate;",
+    ]
+    for kind, values in (("cell_rise", delays), ("cell_fall", delays), ("rise_transition", slews), ("fall_transition", slews)):
+        body += [
+            f"        {kind} (phy_load) {{",
+            f'          values ("{table(values)}");',
+            "        }",
+        ]
+    body.append("      }")
+    return body
+
+
+def input_checks(related, setup, hold):
+    body = []
+    for kind, value in (("setup_rising", setup), ("hold_rising", hold)):
+        body += [
+            "      timing () {",
+            f'        related_pin : "{related}";',
+            f"        timing_type : {kind};",
+            "        rise_constraint (scalar) {",
+            f'          values ("{value:.4f}");',
+            "        }",
+            "        fall_constraint (scalar) {",
+            f'          values ("{value:.4f}");',
+            "        }",
+            "      }",
+        ]
+    return body
+
+
+def liberty(name, corner, figures):
+    scale = figures["scale"]
+    lines = [
+        f"/* {name} at {corner}: black-box timing view, written by phy/make_views.py */",
+        f"library ({name}_{corner}) {{",
+        "  delay_model : table_lookup;",
+        '  time_unit : "1ns";',
+        '  voltage_unit : "1V";',
+        '  current_unit : "1uA";',
+        "  capacitive_load_unit (1,pf);",
+        '  pulling_resistance_unit : "1kohm";',
+        '  leakage_power_unit : "1nW";',
+        "  nom_process : 1;",
+        f"  nom_temperature : {figures['temperature']};",
+        f"  nom_voltage : {figures['voltage']:.2f};",
+        f"  operating_conditions ({corner}) {{",
+        "    process : 1;",
+        f"    temperature : {figures['temperature']};",
+        f"    voltage : {figures['voltage']:.2f};",
+        "  }",
+        f"  default_operating_conditions : {corner};",
+        f"  voltage_map (VDD, {figures['voltage']:.2f});",
+        "  voltage_map (VSS, 0.00);",
+        "  input_threshold_pct_rise : 50;",
+        "  input_threshold_pct_fall : 50;",
+        "  output_threshold_pct_rise : 50;",
+        "  output_threshold_pct_fall : 50;",
+        "  slew_lower_threshold_pct_rise : 20;",
+        "  slew_lower_threshold_pct_fall : 20;",
+        "  slew_upper_threshold_pct_rise : 80;",
+        "  slew_upper_threshold_pct_fall : 80;",
+        "  default_max_transition : 1.0;",
+        "  lu_table_template (phy_load) {",
+        "    variable_1 : total_output_net_capacitance;",
+        f'    index_1 ("{table(LOADS)}");',
+        "  }",
+        "  type (bus60) { base_type : array; data_type : bit; bit_width : 60; bit_from : 59; bit_to : 0; downto : true; }",
+        "  type (bus64) { base_type : array; data_type : bit; bit_width : 64; bit_from : 63; bit_to : 0; downto : true; }",
+        "  type (bus3) { base_type : array; data_type : bit; bit_width : 3; bit_from : 2; bit_to : 0; downto : true; }",
+        f"  cell ({name}) {{",
+        f"    area : {DEPTH * LENGTH:.1f};",
+        "    dont_touch : true;",
+        "    dont_use : true;",
+        "    interface_timing : true;",
+        "    pg_pin (VDD) { voltage_name : VDD; pg_type : primary_power; }",
+        "    pg_pin (VSS) { voltage_name : VSS; pg_type : primary_ground; }",
+    ]
+
+    def plain_pin(pin, direction, extra=()):
+        return [f"    pin ({pin}) {{", f"      direction : {direction};", *extra, "    }"]
+
+    input_cap = ["      capacitance : 0.005;", '      related_power_pin : "VDD";', '      related_ground_pin : "VSS";']
+    output_cap = ["      max_capacitance : 0.2;", '      related_power_pin : "VDD";', '      related_ground_pin : "VSS";']
+    clock_pin = ["      clock : true;", "      capacitance : 0.010;", '      related_power_pin : "VDD";', '      related_ground_pin : "VSS";']
+
+    if name == "hsb_rx_phy":
+        for pin in ("hdmi_clk_p", "hdmi_clk_n"):
+            lines += plain_pin(pin, "input", ["      capacitance : 0.0;"])
+        for bus in ("hdmi_d_p", "hdmi_d_n"):
+            lines += [f"    bus ({bus}) {{", "      bus_type : bus3;", "      direction : input;", "      capacitance : 0.0;", "    }"]
+        lines += plain_pin("char_clk", "output", output_cap)
+        lines += plain_pin("rx_clk", "input", clock_pin)
+        lines += plain_pin("rx_enable", "input", input_cap)
+        lines += plain_pin("rx_locked", "output", output_cap)
+        lines += ["    bus (rx_char) {", "      bus_type : bus60;", "      direction : output;", *output_cap]
+        lines += output_arc("rx_clk", 3.313, scale)
+        lines += ["    }"]
+    else:
+        lines += plain_pin("tx_clk", "input", clock_pin)
+        lines += ["    bus (tx_data) {", "      bus_type : bus64;", "      direction : input;", *input_cap]
+        lines += input_checks("tx_clk", 2.604 * scale, 0.05)
+        lines += ["    }"]
+        lines += plain_pin("tx_valid", "input", input_cap + input_checks("tx_clk", 2.604 * scale, 0.05))
+        lines += plain_pin("tx_ready", "output", output_cap + output_arc("tx_clk", 2.604, scale))
+        lines += plain_pin("tx_enable", "input", input_cap)
+        lines += plain_pin("link_up", "output", output_cap)
+        for pin in ("link_p", "link_n"):
+            lines += plain_pin(pin, "output")
+    lines += ["  }", "}", ""]
+    return "\n".join(lines)
+
+
+def main():
+    for name, phy in PHYS.items():
+        (HERE / f"{name}.lef").write_text(lef(name, phy))
+        for corner, figures in CORNERS.items():
+            (HERE / f"{name}_{corner}.lib").write_text(liberty(name, corner, figures))
+
+
+if __name__ == "__main__":
+    main()
