@@ -6,14 +6,14 @@ PHY_VIEWS = $(wildcard phy/*.lef phy/*.lib)
 SDC = $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place image check check-cases clean FORCE
+.PHONY: synth floorplan scan pdn place image check check-cases clean unit-tests FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan: $(BUILD_DIR)/3_scan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
 place: $(BUILD_DIR)/5_place.odb image check
 
-include tools/tools.mk
+include tools/tools.mk tools/sim.mk
 
 # A stage runs again only when the hash of its inputs and settings changes:
 # each stamp is rewritten only then, so a file that is touched or rebuilt

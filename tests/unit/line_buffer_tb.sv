@@ -73,7 +73,7 @@ module line_buffer_tb;
   logic [5:0]   take_count;
   logic         sample_ready;
 
-  line_buffer dut (.*);
+  line_buffer dut (.clk_bank({5{clk}}), .*);
 
   packetizer u_packetizer (
     .clk(clk),
