@@ -12,6 +12,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan: $(BUILD_DIR)/3_scan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
 place: $(BUILD_DIR)/5_place.odb image check
+cts: $(BUILD_DIR)/6_cts.odb $(REPORT_DIR)/6_cts.png
 
 include tools/tools.mk tools/sim.mk
 
@@ -25,11 +26,18 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-$(STAMP)/1_synth: design.json tools/synth.tcl flow/synth_report.tcl flow/common.tcl $(RTL) $(SDC) $(PHY_VIEWS) FORCE
+# run-time copies of the line SRAM's Liberty, with A_DOUT's limit as the kit has it
+$(VIEWS)/%.lib: $(PLATFORM)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@.new
+	@grep -q 'max_capacitance  : 0.064' $@.new || { echo "$<: no A_DOUT limit to restore"; exit 1; }
+	mv $@.new $@
+
+$(STAMP)/1_synth: design.json tools/synth.tcl flow/synth_report.tcl flow/common.tcl $(RTL) $(SDC) $(PHY_VIEWS) $(SRAM_VIEWS) FORCE
 	$(call stamp,THREADS TECH_LEF LEF_FILES SLOW_LIB_FILES)
 
-$(STAMP)/2_floorplan: $(BUILD_DIR)/1_synth.v flow/common.tcl flow/floorplan.tcl FORCE
-	$(call stamp,LEF_FILES SLOW_LIB_FILES UTILIZATION GROWTH SEAL_RING BOND_PAD PAD_CELL CORE_RING TRACK_X TRACK_Y LINE_SRAM AUDIO_SRAM SRAM_GAP SRAM_HALO SRAM_PIN_HALO STRIP_CHANNEL SCAN_KEEP)
+$(STAMP)/2_floorplan: $(BUILD_DIR)/1_synth.v flow/common.tcl flow/floorplan.tcl $(wildcard phy/*.lef) FORCE
+	$(call stamp,LEF_FILES SLOW_LIB_FILES UTILIZATION GROWTH SEAL_RING BOND_PAD PAD_CELL CORE_RING TRACK_X TRACK_Y LINE_SRAM AUDIO_SRAM SRAM_GAP SRAM_HALO SRAM_PIN_HALO STRIP_CHANNEL ROOT_BOX_WIDTH ROOT_BOX_HEIGHT BIST_FENCE_DENSITY SCAN_KEEP)
 
 $(STAMP)/3_scan: $(BUILD_DIR)/2_floorplan.odb flow/common.tcl flow/scan_swap.tcl FORCE
 	$(call stamp,SCAN_KEEP)
@@ -37,8 +45,11 @@ $(STAMP)/3_scan: $(BUILD_DIR)/2_floorplan.odb flow/common.tcl flow/scan_swap.tcl
 $(STAMP)/4_pdn: $(BUILD_DIR)/3_scan.odb flow/common.tcl flow/pdn.tcl FORCE
 	$(call stamp,)
 
-$(STAMP)/5_place: $(BUILD_DIR)/4_pdn.odb flow/common.tcl flow/place.tcl flow/scan_stitch.tcl rtl/hsb_pkg.sv FORCE
-	$(call stamp,PLACE_DENSITY PLACE_TIMING_DRIVEN SIGNAL_LAYERS SCAN_KEEP SCAN_CHAINS LOCKUP_CELL)
+$(STAMP)/5_place: $(BUILD_DIR)/4_pdn.odb flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/route_settings.tcl rtl/hsb_pkg.sv FORCE
+	$(call stamp,PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN SIGNAL_LAYERS ROUTE_LAYERS ROUTE_ADJUSTMENTS SCAN_KEEP SCAN_CHAINS LOCKUP_CELL)
+
+$(STAMP)/6_cts: $(BUILD_DIR)/5_place.odb flow/common.tcl flow/cts.tcl flow/cts_repair.tcl $(FAST_LIB_FILES) FORCE
+	$(call stamp,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN FAST_LIB_FILES)
 
 # picture of the placed layout, drawn by OpenROAD from the DEF
 image: $(REPORT_DIR)/5_place.png
@@ -58,3 +69,7 @@ check-cases: $(BUILD_DIR)/5_place.odb
 	@if scripts/check_floorplan $(BUILD_DIR)/cases/flipped_sram.def $(BUILD_DIR)/chains.txt > $(BUILD_DIR)/cases/flipped_sram.txt; then \
 	    echo "check_floorplan passed a flipped SRAM"; exit 1; fi
 	@grep "FAIL  orientation" $(BUILD_DIR)/cases/flipped_sram.txt
+
+# landing checks
+ci:
+	scripts/ci

@@ -326,7 +326,7 @@ module decoder_tb;
 
     // tail of a line, then an island before any guard band
     for (int i = 0; i < 7; i++) put(tmds(0, $urandom), tmds(1, $urandom), tmds(2, $urandom));
-    blank(10 + phase);
+    blank(10);
     packets = '{acr(20'd6144, 20'd74250)};
     island(packets);
     blank(7);
