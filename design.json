@@ -83,7 +83,18 @@
       "tb/hsb_tb.sv"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=video_1080",
+      "+test=formats",
+      "+test=errors",
+      "+test=audio",
+      "+test=limits",
+      "+test=spi",
+      "+test=bist",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "seconds": 40
   },
