@@ -13,9 +13,14 @@ module hsb_rx_phy (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam logic [9:0] CONTROL_CODE [4] = '{
-    10'b1101010100, 10'b0010101011, 10'b0101010100, 10'b1010101011
-  };
+  function automatic logic [9:0] control_code(int index);
+    case (index)
+      1: return 10'b0010101011;
+      2: return 10'b0101010100;
+      3: return 10'b1010101011;
+      default: return 10'b1101010100;
+    endcase
+  endfunction
 
   bit was_locked = 1'b0;
   longint fill_pending [3] = '{0, 0, 0};
@@ -45,7 +50,7 @@ module hsb_rx_phy (
     if (fill_pending[lane] > 0)
       fill_pending[lane]--;
     hsb_phy_feed_pkg::note_fill(lane);
-    return lane == 0 ? CONTROL_CODE[hsb_phy_feed_pkg::idle_sync] : CONTROL_CODE[0];
+    return lane == 0 ? control_code(hsb_phy_feed_pkg::idle_sync) : control_code(0);
   endfunction
 
   // character pairs

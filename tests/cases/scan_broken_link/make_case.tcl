@@ -1,0 +1,34 @@
+read_db $::env(SIM_DB)
+set block [ord::get_db_block]
+
+# two neighbours near the middle of chain 3 with no lockup latch between them
+set previous ""
+set middle 700
+set bypassed ""
+set chain_map [open $::env(CHAIN_MAP)]
+while {[gets $chain_map line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign [regexp -all -inline {\S+} $line] chain position name
+    if {$chain != 3} continue
+    if {$position eq "-"} {
+        set previous ""
+        continue
+    }
+    if {$previous ne "" && $position > $middle} {
+        set bypassed $previous
+        set follower $name
+        break
+    }
+    set previous $name
+}
+close $chain_map
+if {$bypassed eq ""} { error "chain 3 has no pair of neighbours past position $middle" }
+
+# the follower's scan input skips one flip-flop
+set source [[[$block findInst $bypassed] findITerm SCD] getNet]
+set scan_in [[$block findInst $follower] findITerm SCD]
+$scan_in disconnect
+$scan_in connect $source
+puts "bypassed $bypassed, $follower now shifts from [$source getName]"
+
+write_verilog $::env(CASE_NETLIST)
