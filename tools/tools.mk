@@ -1,7 +1,7 @@
 SYNTH = gatesyn
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
-run_pnr = $(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
+run_pnr = $(3) $(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
 
 $(BUILD_DIR)/1_synth.v: $(STAMP)/1_synth
 	$(SYNTH) tools/synth.tcl $@ $(REPORT_DIR) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
@@ -18,3 +18,15 @@ $(BUILD_DIR)/4_pdn.odb: $(STAMP)/4_pdn
 
 $(BUILD_DIR)/5_place.odb: $(STAMP)/5_place
 	$(call run_pnr,flow/place.tcl,5_place)
+
+$(BUILD_DIR)/6_cts.odb: $(STAMP)/6_cts
+	$(call run_pnr,flow/cts.tcl,6_cts_tree)
+	$(call run_pnr,flow/cts_balance.tcl,6_cts_balance)
+	$(call run_pnr,flow/cts_repair.tcl,6_cts)
+	$(call run_pnr,flow/hold_test_modes.tcl,6_cts_hold_shift,HOLD_MODE=shift)
+	$(call run_pnr,flow/hold_test_modes.tcl,6_cts_hold_capture,HOLD_MODE=capture)
+	$(call run_pnr,flow/clock_report.tcl,6_cts_clocks_func,CLOCK_REPORT_MODE=func)
+	$(call run_pnr,flow/clock_report.tcl,6_cts_clocks_shift,CLOCK_REPORT_MODE=shift)
+
+$(BUILD_DIR)/7_route.odb: $(STAMP)/7_route
+	$(call run_pnr,flow/route.tcl,7_route)
