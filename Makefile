@@ -13,6 +13,7 @@ scan: $(BUILD_DIR)/3_scan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
 place: $(BUILD_DIR)/5_place.odb image check
 cts: $(BUILD_DIR)/6_cts.odb $(REPORT_DIR)/6_cts.png
+route: $(BUILD_DIR)/7_route.odb $(REPORT_DIR)/7_route.png
 
 include tools/tools.mk tools/sim.mk
 
@@ -37,7 +38,7 @@ $(STAMP)/1_synth: design.json tools/synth.tcl flow/synth_report.tcl flow/common.
 	$(call stamp,THREADS TECH_LEF LEF_FILES SLOW_LIB_FILES)
 
 $(STAMP)/2_floorplan: $(BUILD_DIR)/1_synth.v flow/common.tcl flow/floorplan.tcl $(wildcard phy/*.lef) FORCE
-	$(call stamp,LEF_FILES SLOW_LIB_FILES UTILIZATION GROWTH SEAL_RING BOND_PAD PAD_CELL CORE_RING TRACK_X TRACK_Y LINE_SRAM AUDIO_SRAM SRAM_GAP SRAM_HALO SRAM_PIN_HALO STRIP_CHANNEL ROOT_BOX_WIDTH ROOT_BOX_HEIGHT BIST_FENCE_DENSITY SCAN_KEEP)
+	$(call stamp,LEF_FILES SLOW_LIB_FILES UTILIZATION GROWTH SEAL_RING BOND_PAD PAD_CELL CORE_RING TRACK_X TRACK_Y LINE_SRAM AUDIO_SRAM SRAM_GAP SRAM_COLUMN_GAP SRAM_HALO SRAM_PIN_HALO STRIP_CHANNEL ROOT_BOX_WIDTH ROOT_BOX_HEIGHT MARCH_DENSITY SCAN_KEEP)
 
 $(STAMP)/3_scan: $(BUILD_DIR)/2_floorplan.odb flow/common.tcl flow/scan_swap.tcl FORCE
 	$(call stamp,SCAN_KEEP)
@@ -46,10 +47,13 @@ $(STAMP)/4_pdn: $(BUILD_DIR)/3_scan.odb flow/common.tcl flow/pdn.tcl FORCE
 	$(call stamp,)
 
 $(STAMP)/5_place: $(BUILD_DIR)/4_pdn.odb flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/route_settings.tcl rtl/hsb_pkg.sv FORCE
-	$(call stamp,PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN SIGNAL_LAYERS ROUTE_LAYERS ROUTE_ADJUSTMENTS SCAN_KEEP SCAN_CHAINS LOCKUP_CELL)
+	$(call stamp,PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN REPAIR_SLEW SIGNAL_LAYERS ROUTE_LAYERS ROUTE_ADJUSTMENTS SCAN_KEEP SCAN_CHAINS LOCKUP_CELL)
 
-$(STAMP)/6_cts: $(BUILD_DIR)/5_place.odb flow/common.tcl flow/cts.tcl flow/cts_repair.tcl $(FAST_LIB_FILES) FORCE
-	$(call stamp,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN FAST_LIB_FILES)
+$(STAMP)/6_cts: $(BUILD_DIR)/5_place.odb flow/common.tcl flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/hold_test_modes.tcl flow/clock_report.tcl $(FAST_LIB_FILES) FORCE
+	$(call stamp,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_PAD_CELLS CTS_PAD_STEP SETUP_MARGIN REPAIR_SLEW HOLD_MARGIN FAST_LIB_FILES)
+
+$(STAMP)/7_route: $(BUILD_DIR)/6_cts.odb flow/common.tcl flow/route.tcl flow/route_settings.tcl FORCE
+	$(call stamp,SETUP_MARGIN REPAIR_SLEW HOLD_MARGIN ROUTE_LAYERS ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS ROUTE_TIME_LIMIT RCX_RULES FAST_LIB_FILES)
 
 # picture of the placed layout, drawn by OpenROAD from the DEF
 image: $(REPORT_DIR)/5_place.png
@@ -62,14 +66,24 @@ check: $(BUILD_DIR)/5_place.odb
 clean:
 	rm -rf $(BUILD_DIR)
 
-# each case is a deliberately bad layout that the check must refuse
+# each case is a deliberately bad layout that the check must refuse, with the
+# check's line that must fail
+CASES = flipped_sram:orientation narrow_channel:channels stray_clock_root:clock.roots
 check-cases: $(BUILD_DIR)/5_place.odb
 	@mkdir -p $(BUILD_DIR)/cases
-	python3 tests/cases/check_floorplan_flipped_sram/make_case.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/cases/flipped_sram.def
-	@if scripts/check_floorplan $(BUILD_DIR)/cases/flipped_sram.def $(BUILD_DIR)/chains.txt > $(BUILD_DIR)/cases/flipped_sram.txt; then \
-	    echo "check_floorplan passed a flipped SRAM"; exit 1; fi
-	@grep "FAIL  orientation" $(BUILD_DIR)/cases/flipped_sram.txt
+	@for entry in $(CASES); do \
+	    case=$${entry%%:*}; check=$$(echo $${entry#*:} | tr . ' '); \
+	    python3 tests/cases/check_floorplan_$$case/make_case.py $(BUILD_DIR)/5_place.def $(BUILD_DIR)/cases/$$case.def || exit 1; \
+	    if scripts/check_floorplan $(BUILD_DIR)/cases/$$case.def $(BUILD_DIR)/chains.txt > $(BUILD_DIR)/cases/$$case.txt; then \
+	        echo "check_floorplan passed the case $$case"; exit 1; fi; \
+	    grep "FAIL  $$check" $(BUILD_DIR)/cases/$$case.txt || { echo "$$case: no failing $$check line"; exit 1; }; \
+	done
+
+include tools/scan.mk
+include tools/equiv.mk
 
 # landing checks
 ci:
 	scripts/ci
+include flow/finish.mk
+include flow/budgets.mk

@@ -160,3 +160,16 @@ that covers it.
        which gives about 3.2 ns of hold margin; SRAM clock pins stay within the
        skew limit and are counted in the skew check.
      - sign-off hold at the SRAM pins; skew script with SRAM clock pins
+   * - R-5
+     - Five strips of three line macros span the core to within 2 um of its
+       edges, and the macros close Metal1 to Metal3 and most of Metal4, so no
+       net crosses a strip but through its two 10 um gaps. The trial global
+       route of the first full placement overflowed by 59,915 tracks.
+     - serious
+     - Rows of at most two line macros, centred, so that a channel of about
+       300 um stays open at both ends of every row: an edge row at the north,
+       three back-to-back pairs and an edge row at the south that holds the
+       odd line macro beside the two audio macros, with four cell bands
+       between them.
+     - global-route overflow of the trial route at placement; floorplan check
+       (channels, orientation, clock roots)

@@ -4,11 +4,12 @@ Stanstead-HSB floorplan
 ``hsb_chip`` is a square die with a pad band of 325 um on every side. The RX PHY
 stands in the west band and the serializer PHY in the east band, each centred on
 its edge with its cell-side pins facing the core. Inside the core ring, the 15
-line-buffer SRAMs form five strips of three, which leave three bands for the
-standard cells. The two audio SRAMs sit side by side in the south-west corner.
-The flow that builds it is in ``flow/`` and is run by the project's Makefile;
-the figures below come from the run of 25 December 2026 on the netlist of
-65,862 standard cells (``make place``; reports under build/hsb_chip/reports).
+line-buffer SRAMs and the two audio SRAMs stand in eight rows of at most two line
+macros, centred in the core, which leave four bands for the standard cells and
+a channel for vertical routes at both ends of every row. The flow that builds it
+is in ``flow/`` and is run by the project's Makefile; the figures below come
+from the runs of 25 December 2026 on the netlist of 65,885 standard cells
+(``make route``; reports under build/hsb_chip/reports).
 
 Die and core
 ------------
@@ -27,17 +28,19 @@ cells are then to fill 66% of the core less the SRAMs:
    * - item
      - value
    * - cell area after synthesis
-     - 1,083,229 um2
-   * - scan swap, 11,239 flip-flops to their scan twins
-     - 163,136 um2
+     - 1,085,761 um2
+   * - scan swap, 11,326 flip-flops to their scan twins
+     - 164,399 um2
    * - planned cell area with 10% growth
-     - 1,371,002 um2
+     - 1,375,176 um2
    * - SRAM area, 15 of 256x48 and 2 of 256x32
      - 1,161,725 um2
    * - core area wanted
-     - 3,239,002 um2 (side 1,800 um)
+     - 3,245,325 um2 (side 1,801 um)
    * - die side from the cell area
-     - 2,450 um
+     - 2,452 um
+   * - die side from the SRAM rows and their channels
+     - 2,463 um
    * - die side from the south pads
      - 2,464 um
    * - die
@@ -45,14 +48,15 @@ cells are then to fill 66% of the core less the SRAMs:
    * - core
      - 1,813.44 x 1,813.56 um
    * - utilization at synthesis, planned
-     - 50.9%, 64.5%
+     - 51.0%, 64.7%
 
 The die is pad-limited by a small margin. The south side carries 23 pads of
 80 um (test_clk, test_mode, scan_en, eight scan_in, eight scan_out and four
 supply pads), each with at least 1 um of I/O filler beside it, between the
 two corner cells: 2 x 300 um + 23 x 81 um + 1 um = 2,464 um. The core therefore
-comes out slightly larger than the cell area asks for, and the planned
-utilization is 64.5% in place of 66%.
+comes out slightly larger than the cell area asks for. An SRAM row of two line
+macros, 40 um apart, is 1,232.96 um wide; with a channel of 290 um at each end
+and the pad band it needs a die of 2,463 um, just inside the pad-limited one.
 
 The core's lower-left corner lies at (325.44, 325.08) um, on the routing grid
 (0.48 um in x, 0.42 um in y), so rows and tracks start in step from the die's
@@ -95,60 +99,115 @@ The pads are found by their instance names (u_pad_*) and spread evenly along
 their side. Every gap between pads, corners and PHYs is filled with I/O fillers,
 so no two supply pads abut. The pad cells face outwards (R0 south, MX north,
 R270 west, R90 east) and the corner cells close the ring. Each port's pin lies
-on the outer edge of its pad, or on the PHY's outer pin for the HDMI and link
-pairs. The supply ports VDD and VSS lie on the bond edge of each supply pad.
+on the outer edge of its pad, on the pad pin's Metal5 shape, or on the PHY's
+outer pin on Metal3 for the HDMI and link pairs, so no signal rises above
+Metal5. The supply ports VDD and VSS lie on the bond edge of each supply pad.
 
 The PHYs are 250 um deep and 1,400 um long and stand between the seal ring and
 the core ring, their lower edge at y = 525 um. The RX PHY is placed at R0 and the
-serializer PHY at R180, so that both cell sides face the core. Both interrupt
-the pad ring's abutted supply rails on their edge, so the west and east supply
-pads feed only the ring segments between the PHY and the corners.
+serializer PHY at R180, so that both cell sides face the core. Each PHY carries
+the pad ring's IOVDD and IOVSS rails through from one end to the other, on
+Metal3 to TopMetal2 at the depths that the pad cells have them, so the IO supply
+ring is closed on all four sides and the two IOVDD and IOVSS pads on the north
+and south sides feed all of it. The pad ring's core VDD and VSS rails stop at
+the PHYs; the PHYs take core supply from the core ring over their own
+TopMetal1 stripes along the cell side, which end 5 um short of the PHY's ends so
+that they meet no pad rail of the other net.
 
-SRAM strips and cell bands
---------------------------
+SRAM rows and cell bands
+------------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - from the north
-     - SRAMs
+   * - row, from the north
+     - SRAMs, west to east
      - orientation
      - pins face
-   * - strip at the core's north edge
-     - g_macro[0] to [2]
+   * - north edge row
+     - g_macro[0], [1]
      - R0
      - south, band 1
-   * - pair A, upper strip
-     - g_macro[3] to [5]
+   * - pair 1, upper row
+     - g_macro[2], [3]
      - MX
      - north, band 1
-   * - pair A, lower strip
-     - g_macro[6] to [8]
+   * - pair 1, lower row
+     - g_macro[4], [5]
      - R0
      - south, band 2
-   * - pair B, upper strip
-     - g_macro[9] to [11]
+   * - pair 2, upper row
+     - g_macro[6], [7]
      - MX
      - north, band 2
-   * - pair B, lower strip
-     - g_macro[12] to [14]
+   * - pair 2, lower row
+     - g_macro[8], [9]
      - R0
      - south, band 3
-   * - audio, at the west end of band 3
-     - u_audio g_macro[0] and [1]
+   * - pair 3, upper row
+     - g_macro[10], [11]
      - MX
      - north, band 3
+   * - pair 3, lower row
+     - g_macro[12], [13]
+     - R0
+     - south, band 4
+   * - south edge row
+     - u_audio g_macro[0], [1], line g_macro[14]
+     - MX
+     - north, band 4
 
-A strip is three SRAMs with 10 um between them; the two strips of a pair stand
-back to back, 10 um apart. The three cell bands are equal, 399.9 um each, and the
-core's centre lies in band 2. Every SRAM has a placement halo of 10 um on its
-non-pin sides and 20 um on its pin edge, where the wrappers' falling-edge
-registers and the first buffers crowd. Rows under the SRAMs and their 10 um
-halos are cut. Macros stand on the routing tracks (x a multiple of 0.48 um,
-y of 0.42 um). IHP needs no tap cells.
+The two rows of a pair stand back to back, 10 um apart, and the two macros of a
+row stand 40 um apart. Every row is centred, so the line rows leave channels of
+290.40 um at both ends; the south edge row is 1,509.76 um wide and leaves
+151.84 um, which serves only the nets to the south pads. With eight rows of
+118.78 um and three gaps of 10 um the four bands are equal:
 
-The strips are 1,809.44 um wide, so in this core they leave 1.92 um at each
-end. See "Known problems" for what that means for routing.
+.. math::
+
+   h_\text{band} = \frac{1813.56 - 8 \cdot 118.78 - 3 \cdot 10}{4} = 208.33\ \text{um}
+
+Each band faces the pin edges of the row above and the row below it, four line
+macros in all, or three and the audio macros in band 4. The banks of three
+macros that share a clock subtree and the first read-mux level stay together:
+banks 0, 3 and 4 (g_macro[0] to [2], [9] to [11], [12] to [14]) face one band
+each, and banks 1 and 2 face one band with two macros and have the third right
+behind them, across the 10 um gap of their pair. The audio macros stand at the west end of the
+south row, near the audio unit and the decoder.
+
+Every SRAM has a placement halo of 10 um on its non-pin sides and 20 um on its
+pin edge, where the wrappers' falling-edge registers and the first buffers
+crowd. Rows under the SRAMs and their halos are cut, and so are the rows between
+the two macros of a row, which no supply strap reaches. Macros stand on the
+routing tracks (x a multiple of 0.48 um, y of 0.42 um). IHP needs no tap cells.
+
+Regions
+-------
+
+Two fenced regions keep logic where its wiring is short. Each is a box that
+holds its own cells and no others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells
+     - box
+   * - clock roots
+     - every cell of clock_reset: the 18 subtree root muxes, the four
+       shift-group gates, the stagger counter, reset synchronizers and reset
+       multiplexers (56 cells), and the delay cells of the subtree balancing
+     - 120 x 60 um, centred on the core's vertical centre line in band 2
+   * - March controller
+     - u_mbist.u_march
+     - 211.68 x 105.84 um, centred on the core's vertical centre line in band 3
+
+With four bands, the core's centre lies in the 10 um gap between the two rows of
+pair 2, and bands 2 and 3 are equally near it. The clock roots stand in band 2,
+the nearer of the two to the clk_core pad on the north side, so that each
+subtree starts from the same place. The March controller broadcasts data and
+addresses to the falling-edge input registers of all 17 SRAMs in half a period,
+so it stands at the centre of band 3.
 
 Power grid
 ----------
@@ -174,13 +233,17 @@ Scan
 After the floorplan, every sg13g2_dfrbp and sg13g2_dfrbpq flip-flop is swapped
 for its scan twin (sg13g2_sdfrbp, sg13g2_sdfrbpq) with SCE on the scan_en pad's
 net and SCD tied low. The stagger counter and the reset synchronizers in
-clock_reset stay plain (13 flip-flops).
+clock_reset stay plain (13 flip-flops). A swapped flip-flop keeps its region.
 
 After global placement the flip-flops are stitched into eight chains. Each
 chain runs from its scan_in pad through shift groups 3, 2, 1 and 0 to its gate
 in u_scan_out, and takes its share of each group from one vertical slice of the
 core, running up and down the slice. Within a group the flip-flops of one clock
-subtree stay together.
+subtree stay together. Where a slice's flip-flops of one subtree are all first
+stages of synchronizers, one of them is traded for another flip-flop of that
+subtree from the nearest slice that can spare one, so that no segment ends on a
+first stage. The tie that held SCD low goes after stitching, with the buffer
+tree that timing-driven placement built on its net.
 
 The SRAM wrappers register their inputs on the falling clock edge (an inverter
 on the clock). These flip-flops come first in their subtree's segment: a
@@ -198,13 +261,13 @@ itself. A segment never ends on the first stage of a synchronizer.
    * - figure
      - value
    * - scan flip-flops
-     - 11,239
+     - 11,326
    * - chains
-     - 8, of 1,404 to 1,405 flip-flops (spread 0.07%)
+     - 8, of 1,415 to 1,416 flip-flops (spread 0.07%)
    * - lockup latches
-     - 117
-   * - scan_en buffer tree
-     - at most 8 SCE pins on a net
+     - 90
+   * - shift groups
+     - 24.8%, 24.8%, 24.5% and 25.8% of the flip-flops
 
 The chain map (build/hsb_chip/chains.txt) lists every chain's flip-flops and
 latches in shift order, with group, subtree and edge.
@@ -213,60 +276,192 @@ Placement
 ---------
 
 Global placement is timing-driven at a target density of 0.70. Stitching
-follows, then design repair (the scan_en tree and the other wide nets), detailed
-placement and the placed timing report at the slow corner with the functional
-constraints, whose derates are 5% early and late. The two failing clk_core
-endpoints are chroma operands of pixel lane 0 (``u_chroma.product_cb_inner``
-to ``u_chroma.operand_cb``), in the arithmetic that synthesis already reported
-short of the clock. The nets between pads and ports are left unbuffered: the
-board's 10 pF lies beyond the output pads' Liberty limit, and a buffer there
-would stand outside the pad ring.
+follows, then design repair (slew, capacitance and the fanout limit of 8),
+setup repair with 0.3 ns of margin, detailed placement and the placed timing
+report at the slow corner with the functional constraints, whose derates are
+5% early and late and whose uncertainty is 3% of each period. The kit's Liberty
+allows 2.5 ns of slew, and repair left single-strength gates driving 0.2 pF
+across the SRAM rows, so every repair of the flow works to a slew of 0.75 ns of
+its own; the constraints do not carry that limit. Hold
+is repaired only behind the clock tree. The nets between pads and ports are left
+unbuffered: the board's 10 pF lies beyond the output pads' Liberty limit, and a
+buffer there would stand outside the pad ring.
 
-.. list-table:: placed timing, func mode, slow corner
+A trial global route of the placed layout, with the settings of the routing
+stage and without the clock nets, which wait for their trees, measures whether
+the floorplan routes. Its overflow is reported against the adjusted capacity of
+each layer (below).
+
+The flow reads a run-time copy of the line SRAM's slow and fast Liberty under
+build/hsb_chip/views. The platform's copy gives A_DOUT a maximum capacitance of
+6.4e-14 pF, which no wire meets; the kit's own Liberty of the same macro, and the
+largest load of its delay tables, give 0.064 pF, which the copy restores.
+
+Clock tree
+----------
+
+The tree builder runs first on the functional clocks, with a cluster size of
+8 registers (IHP's fanout limit binds clock nets too), a cluster diameter of
+60 um and a skew bound of 0.3 ns. The test clock gets its trunk from the
+test_clk pad to the stagger counter and the four group gates in a second call
+that builds only that net. Built together with the functional clocks, it was
+padded by 1.5 ns of buffers to balance the counter against the subtrees behind
+the gates.
+
+The builder balances each subtree below its root mux, but it bounds skew only
+between registers that a path joins, so the subtrees came out up to 0.35 ns
+apart in the functional mode and 1.0 ns apart within a shift group. The
+balancing step then puts delay cells (sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd1_1
+and sg13g2_buf_1, the slowest that fits first) ahead of each root mux: on input
+A0, so that every subtree of a functional clock ends as late as the latest, and
+on input A1, so that every subtree of a shift group does. It writes each
+subtree's depth and padding to cts_balance.txt.
+
+Behind the tree the constraints are read again with the tree built, so that the
+port budgets count from the clock arrivals, and setup is repaired with 0.3 ns
+of margin and hold with 0.15 ns, at the slow and the fast corner. Hold is then
+repaired again with the shift and with the capture constraints, under which the
+scan paths, and crossings that the functional constraints cut, run on the test
+clock.
+clock_report.tcl writes the arrival of the active edge at every register, SRAM,
+latch and PHY clock pin, per clock, in the functional and the shift mode
+(clock_arrivals_func.txt, clock_arrivals_shift.txt). A pin behind an inverter is
+counted from the falling edge, and a shift-group clock from its own rising edge.
+
+Routing
+-------
+
+Signals route on Metal1 to Metal5 on tracks of 0.48 um (x) and 0.42 um (y).
+The global router keeps back 50% of Metal1, which holds the cells' pins and
+rails, 20% of Metal2, 15% of Metal3 and 10% of Metal4 and Metal5 for the
+detailed router. Behind the global route the design and timing are repaired
+again on its wires, diodes (sg13g2_antennanp) go where a net breaks the antenna
+ratio with 30% of margin, and the fill cells (sg13g2_fill_1 to _8, no decap
+cells, which break Metal1 spacing) go in before the detailed route. Each port's
+net joins it to its pad's or PHY's outer pin, under which the port's pin lies,
+so those nets are left out of routing. The routed timing is read on parasitics
+extracted with the platform's rules; the port nets are open to the extractor,
+which keeps the result.
+
+Checks
+------
+
+``scripts/check_floorplan`` (``make check``) holds the placed DEF to these
+rules: utilization at most 66% of the core less the SRAMs, at least three cell
+bands (their densities, and that of the channels beside the SRAM rows, are
+reported), a channel of at least 290 um at both ends of every SRAM row between
+two bands, the clock root muxes and group gates in the band nearest the core's
+centre, no cell in an SRAM halo, every SRAM's pin edge facing a band and each
+PHY's facing the core, every port's pad on the side that the interface
+specification gives, signals on Metal1 to Metal5, eight chains within 2% of each
+other and traced link by link in the DEF (through repair buffers and inverter
+pairs), and no shift group over 26% of the flip-flops. ``make check-cases``
+shows the check failing on a flipped SRAM, on a row moved into its channel and
+on a root mux moved out of its band.
+
+Floorplan revision 2
+--------------------
+
+The first floorplan stood the line macros in five strips of three (1,809.44 um,
+to within 1.92 um of the core's edges): one along the north edge and two
+back-to-back pairs, with three bands. The macros close Metal1 to Metal3 and
+93% of Metal4, so a net could cross a strip only through its two 10 um gaps,
+and a trial global route of the first full placement overflowed by 59,915
+tracks, 886 and 910 nets crossing the two pairs. Rows of at most two line
+macros, centred, leave a channel of about 300 um at both ends of every row, and
+both PHYs' pins face open channels.
+
+The trial routes of the new rows showed two more causes, each mended where the
+congestion map or a path showed it (Floorplan revision 2 run record):
+
+* the March controller stood in the south-east corner, so its broadcast to the
+  SRAMs' input registers missed its half period and crossed the rows through
+  their middle gaps: a box at the centre of band 3;
+* with the macros of a row 10 um apart, the rows' middle gaps line up into the
+  shortest way across the rows from the core's centre, and took 614 of the 719
+  tracks of overflow that remained: 40 um between the two macros of a row.
+
+Fences for the BIST comparators in front of their SRAMs, tried on the way, are
+not kept: with the two changes above the trial route was as clean without them.
+
+.. list-table:: trial global route at placement
+   :header-rows: 1
+
+   * - floorplan
+     - overflow (tracks)
+   * - revision 1, five strips of three (Metal2 to Metal5, other adjustments)
+     - 59,915
+   * - rows of two, no regions
+     - 806
+   * - with the March box (and the comparator fences)
+     - 69 to 719
+   * - with 40 um between the macros of a row
+     - 1
+
+Results
+-------
+
+.. list-table:: run of 25 December 2026, slow corner, functional constraints
+   :header-rows: 1
+
+   * - stage
+     - clk_core WNS / TNS (ns)
+     - hold (ns)
+     - global route overflow (tracks)
+     - cell area, utilization
+   * - placement (placement parasitics)
+     - +0.420 / 0
+     - not repaired
+     - 1 (trial, without clock nets)
+     - 1,310,719 um2, 61.6%
+   * - clock tree (placement parasitics)
+     - +0.270 / 0
+     - +0.150, slow and fast corners
+     - not routed
+     - 1,428,985 um2, 67.2%
+   * - detailed route (extracted)
+     - -1.090 / -116.96
+     - +0.150
+     - 1 before repair, 4 after
+     - 1,452,737 um2, 68.3%
+
+The detailed route ends with no violation from the router's checker, and no
+antenna violation by the technology LEF's rules. Sign-off's slack check on the
+routed layout reads clk_core setup at -1.585 ns (916 endpoints, -346.9 ns in
+all) in the func and mbist modes and hold at -0.273 ns (up to 33 endpoints) in
+the capture and shift modes, and passes every other item; its grid, routing and
+antenna checks pass. The clock figures are those of clock_report.tcl on the clock-tree
+stage's database.
+
+.. list-table:: clock arrivals at the slow corner, placement parasitics (ns)
    :header-rows: 1
 
    * - clock
-     - WNS (ns)
-     - TNS (ns)
-   * - clk_core
-     - -0.674
-     - -0.75
-   * - clk_char
-     - 2.290
-     - 0
-   * - clk_spi
-     - 4.300
-     - 0
-
-``scripts/check_floorplan`` (``make check``) holds the placed DEF to these
-rules: utilization at most 66% of the core less the SRAMs, three cell bands with
-the core's centre in the middle one (their densities are reported), no cell in
-an SRAM halo, every SRAM's pin edge facing a band and each PHY's facing the
-core, every port's pad on the side that the interface specification gives,
-signals on Metal1 to Metal5, eight chains within 2% of each other and traced
-link by link in the DEF, and no shift group over 26% of the flip-flops.
+     - latest (insertion delay)
+     - spread (skew)
+   * - clk_core, registers and SRAM clock pins
+     - 2.359
+     - 0.371
+   * - clk_shift0 to clk_shift3
+     - 2.597, 2.838, 2.686, 2.606
+     - 0.144, 0.371, 0.393, 0.199
 
 Known problems
 --------------
 
-* Routing across the strips. The SRAMs leave no vertical routing capacity over
-  them, and at 66% utilization the strips span the core to within 2 um at each
-  end, so every net between two bands must pass the two 10 um gaps in a strip.
-  A trial global route of the placed layout overflowed by 59,915 tracks, with
-  14% of the die above capacity, worst along the strips; 886 nets cross pair B
-  and 910 pair A. In trial placements without timing-driven placement, a core
-  widened for 60 or 90 um channels at the strip ends lowered the overflow only
-  from 61,600 to 46,600 and 44,700 tracks, since the crossing demand stays. The
-  strip arrangement needs either far wider gaps (about 330 um of vertical
-  channel for each row of strips, beyond the 7 mm2 die) or logic kept in the
-  band of its SRAMs.
-* The SRAMs' Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, which no
-  wire meets; repair reports 721 such drivers.
-* Bond pads are not placed, and the PHYs interrupt the pad ring's supply rails
-  on the west and east sides. Sign-off's grid check on the placed layout finds
-  the IOVDD and IOVSS rails of the north ring and of the upper west and east
-  segments cut off from the supply pads (136 and 155 pins and shapes).
-* In the functional mode, sign-off's crossing search sees the raw rst_n reach
-  about 3,900 registers, because synthesis builds the test-mode reset
-  selection in clock_reset of gates, which the search does not hold as it
-  holds a multiplexer cell.
+* Routed setup misses on clk_core. The worst paths cross the SRAM rows: the
+  line-buffer reader's bank selection, the BIST start into the comparators'
+  fail addresses, configuration registers into the lanes' matrices, and the
+  packetizer's CRC. Repairs on estimated parasitics meet these paths before
+  routing, and the wires that go round the rows come out longer.
+* Hold misses in the capture and shift modes on the SPI write request's held
+  word into the core side, which the test clock clocks at both ends. The flow
+  repairs hold in those modes before routing only, at the slow and fast
+  corners.
+* The cell area grows from 61.6% of the free core at placement to 68.3% after
+  routing, over the 66% of the specification: the clock tree, the subtree
+  balancing, hold repair in three modes and repair after the global route add
+  it.
+* The port nets have no wire between the port's pin and its pad's pin, which
+  lie on each other; the extractor reports them open and keeps the result.
+* Bond pads are not placed.

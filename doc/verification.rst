@@ -331,3 +331,263 @@ Limits
   handshakes of the RTL and on static timing.
 * Nothing of timing is checked, and the macros are checked only at their pins.
 * The landing checks do not run these targets yet.
+
+Own budget checks
+-----------------
+
+Sign-off measures most of the budgets in the Stanstead-HSB specification
+(section Budgets). The items that it leaves to the project are measured by the
+scripts below, on the layout of one stage. ``make budgets`` runs them all on
+the stage that ``BUDGET_STAGE`` names (6_cts by default, 7_route for the routed
+layout). It first copies the layout, the chain map and the stage logs to
+build/hsb_chip/budgets/STAGE/inputs and reads only the copies, and it keeps
+each script's whole output beside them. Every script prints one PASS or FAIL
+line per item, with the figure and the limit, and exits non-zero on a failure.
+A missing file, a report that cannot be read or a tool error ends as a FAIL
+line, and the make target also fails a script that prints no verdict. The
+target never starts a flow stage.
+
+The flow's databases are written by the router in its own format, which
+OpenROAD cannot read, so the scripts read the stage's DEF with the technology
+and cell LEF files. Before routing, the OpenROAD scripts estimate wire
+parasitics from the placement with the flow's wire settings, and on the routed
+layout they extract them with the platform's extraction rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - item and limit
+     - how it is measured
+   * - ``scripts/budget_clock_tree.tcl``
+     - insertion delay at most 3.5 ns and skew at most 0.6 ns for clk_core,
+       clk_char and clk_spi (functional mode) and for clk_shift0 to
+       clk_shift3 (shift mode)
+     - OpenSTA at the slow corner (slow_1p08V_125C) with the mode's
+       constraints, which set the 5% derates, and propagated clocks. Every
+       register clock pin and the A_CLK and A_BIST_CLK pins of the 17 SRAMs
+       are sinks. The latency of a sink is the late arrival of the clock edge
+       that it acts on, less that edge's time in the clock's waveform, so it
+       counts from the clock pad (for clk_char from the RX PHY's char_clk pin,
+       for a shift group from the test_clk pad through its gate). The skew is
+       the spread of one source edge's late arrivals over all sinks, for the
+       worse of the two edges. The latest and earliest pins are named, and the
+       earliest early arrival is given as the minimum latency.
+   * - ``scripts/budget_scan_groups``
+     - no shift group over 26% of the scan flip-flops, chain lengths within 2%
+     - Runs ``scripts/check_floorplan`` on the layout and the chain map and
+       passes on its chains and groups lines. It then traces every subtree
+       mux's test input back to its group gate and the mux's output forward
+       to the flip-flops in the layout, measures the group shares there, and
+       checks that every flip-flop of the chain map is in the group that the
+       layout clocks it with.
+   * - ``scripts/budget_hold_buffers``
+     - hold buffers under 2% of the standard-cell area
+     - Cells named hold<N>, the names that hold repair gives its buffers,
+       over all standard cells except fill and decap cells (IHP has no tap
+       cells), with areas from the LEF. The count is held against the
+       insertions that the stage logs report.
+   * - ``scripts/budget_clock_slew.tcl``
+     - clock-path slew, where the constraints set one
+     - Reads each mode's constraints and the project files they source for
+       set_max_transition -clock_path. None is set, so each mode passes with a
+       line saying so. Where one is set, the slew of every clock-network pin
+       is measured at the slow, typical and fast corners, one OpenROAD session
+       each, against the smallest limit of the clocks that reach it.
+   * - ``scripts/budget_tm2_spacing.py``
+     - rule TM2.bR: a TopMetal2 line wider than 5 um keeps 5 um from a
+       neighbour that runs beside it for more than 50 um
+     - KLayout reads the DEF's special nets with their vias, or layer 134/0
+       of a GDS that ``BUDGET_TM2_LAYOUT`` names, and applies the kit's own
+       construction: the lines that survive shrinking by 2.5 um and growing
+       back are wide, and every pair of edges closer than 5 um between
+       TopMetal2 and a wide line, with a projection over 50 um, is a
+       violation, listed with its coordinates.
+   * - ``scripts/budget_shift_ir.tcl``
+     - static IR drop at most 2% of 1.2 V on each rail at 1.25 x shift power
+     - OpenSTA estimates the power at the typical corner (1.2 V, 25 C) with
+       the shift constraints. The group clocks toggle as their definitions
+       give, a quarter of test_clk. Every register of a group and the scan
+       inputs change with probability 0.5 per shift, and the logic behind them
+       takes the activity that the tool propagates. Other inputs are quiet.
+       OpenROAD's PDN analysis then solves VDD and VSS. Its sources are the
+       net's block pins, which the flow draws on the bond edge of every
+       supply pad, and the script checks that each sg13g2_IOPadVdd and
+       sg13g2_IOPadVss pad carries one. The worst voltage among the cell
+       supply pins is scaled by 1.25.
+
+Three settings need a note. OpenSTA's report_clock_latency counts a
+generated clock's source latency twice. For clk_shift0's rising edge on the
+clock-tree layout it gives 3.10 ns, which adds the 0.92 ns from the test_clk
+pad to the group gate to arrivals of at most 2.19 ns that already hold it, as
+a path report shows. The clock script therefore reads the arrivals of the
+clock paths itself. OpenSTA's ``set_power_activity -activity`` counts against
+the fastest clock (clk_test) whatever ``-clock`` names, so the shift activity
+is given as a density per nanosecond (0.5 per 80 ns). The PDN analysis is a
+linear solve fed by the cell currents at nominal supply, so the drop at 1.25
+times the power is the drop at the estimate times 1.25, and the script scales
+the result in place of the power.
+
+Results
+~~~~~~~
+
+Run by ``make budgets`` on 25 December 2026 at 2 threads, with BUILD_DIR set
+to a copy of build/hsb_chip taken between two flow runs: the clock-tree layout
+(6_cts.def, written at 11:37 UTC), the routed layout of the same flow run
+(7_route.def, 11:39 UTC), its chain map and its logs. The two stages took
+about 3 and 6 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - clock tree
+     - routed
+   * - clk_core latency, skew (ns)
+     - 3.5, 0.6
+     - 2.963, 0.264
+     - 2.540, 0.310
+   * - clk_char latency, skew (ns)
+     - 3.5, 0.6
+     - 1.464, 0.130
+     - 1.235, 0.106
+   * - clk_spi latency, skew (ns)
+     - 3.5, 0.6
+     - 2.080, 0.077
+     - 1.774, 0.037
+   * - clk_shift0 latency, skew (ns)
+     - 3.5, 0.6
+     - 3.004, 0.168
+     - 2.568, 0.186
+   * - clk_shift1 latency, skew (ns)
+     - 3.5, 0.6
+     - 3.171, 0.207
+     - 2.680, 0.210
+   * - clk_shift2 latency, skew (ns)
+     - 3.5, 0.6
+     - 3.145, 0.264
+     - 2.698, 0.312
+   * - clk_shift3 latency, skew (ns)
+     - 3.5, 0.6
+     - 3.144, 0.263
+     - 2.727, 0.227
+   * - largest shift group
+     - 26%
+     - group 3, 25.81% of 11,326
+     - group 3, 25.81% of 11,326
+   * - chain lengths
+     - 2%
+     - 1,415 to 1,416 (0.07%)
+     - 1,415 to 1,416 (0.07%)
+   * - hold buffers
+     - 2%
+     - 0.172% (266 cells)
+     - 0.658% (840 cells)
+   * - clock-path slew
+     - none set
+     - no limit in any mode
+     - no limit in any mode
+   * - TM2.bR violations
+     - 0
+     - 0
+     - 0
+   * - shift power, typical corner
+     -
+     - 137.0 mW
+     - 135.0 mW
+   * - IR drop VDD at 1.25 x shift power
+     - 2%
+     - 5.69% (FAIL)
+     - 7.09% (FAIL)
+   * - IR drop VSS at 1.25 x shift power
+     - 2%
+     - 4.59% (FAIL)
+     - 4.59% (FAIL)
+
+Every item passes except the shift IR drop, which fails on both rails at both
+stages. The worst drops lie in the south-east corner of the core, around
+(2,015 to 2,085, 340 to 365) um, among the packetizer's cells. Of the 137 mW
+on the clock-tree layout, 100 mW are combinational, the activity that the tool
+propagates from the scan flip-flops into the functional logic. Why the routed
+layout's VDD drop is higher than the clock-tree layout's at nearly the same
+power, with the same supply grid, has not been looked into. The clock
+latencies of the routed layout, from extracted parasitics, are about 0.4 ns
+lower than the estimates on the clock-tree layout.
+
+Bad inputs
+~~~~~~~~~~
+
+``make budget-cases`` makes each bad input under build/hsb_chip/cases/budgets
+from the clock-tree layout or the constraints, runs its check and passes only
+if the check exits non-zero with the failing line below. The six took 3 min
+44 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - failing line
+   * - budget_slow_clock_subtree
+     - root buffer of subtree 7 made a delay cell
+     - skew clk_core, 1.395 ns
+   * - budget_subtree_in_wrong_group
+     - subtree 6's mux fed by group 3's gate
+     - groups (layout), group 3 at 36.44%
+   * - budget_extra_hold_buffers
+     - 4,000 delay cells named hold<N>
+     - hold buffers, 4.524%
+   * - budget_clock_path_limit
+     - a 50 ps clock-path slew limit in the functional constraints
+     - clock slew func slow, 3,106 of 17,397 pins over
+   * - budget_tm2_wide_line_close
+     - an 8 um TopMetal2 line 3 um beside a strap for 200 um
+     - tm2 spacing, one place, 3.000 um apart
+   * - budget_ir_pad_without_pin
+     - VDD block pin of the south VDD pad removed
+     - ir sources VDD, u_pad_vdd_south bare
+
+Limits
+~~~~~~
+
+* Clock latency and skew are measured at the slow corner only, from late
+  arrivals. On the clocks that enter through an input pad, the falling edge
+  reaches the registers 0.8 to 0.9 ns later than the rising edge (clk_core
+  2.92 against 2.09 ns on the clock-tree layout). clk_char, which starts at
+  the RX PHY, shows no such difference. The latest active edges are
+  therefore those of the SRAM wrappers' falling-edge registers and the
+  lockup latches' opening edge. The difference between the edges is not
+  counted as skew.
+* The lockup latches and the SRAM clock pins count as sinks like the
+  flip-flops. A clock gate in the tree would count as a sink too. The
+  layout has none but the four shift-group gates, which the shift clocks
+  start from.
+* The layout's groups are traced through buffers, inverters, delay cells and
+  clock gates only. Chain order and links are left to check_floorplan and the
+  scan simulations.
+* A hold buffer that repair renamed, or a cell sized for hold, is not counted.
+  The comparison with the logs catches a change of names, as long as the
+  logs belong to the same run as the layout. The routed layout holds 840
+  cells named hold<N> against 834 insertions in the logs, and the six more
+  have not been traced.
+* The clock-slew check reads the constraints as text. A limit set through a
+  variable that it cannot read fails it, but a limit set inside a procedure
+  or an included file outside the project is not seen. The measuring part has
+  run only on the bad input.
+* The TopMetal2 check sees the special nets and their vias, not the pads',
+  PHYs' or SRAMs' own metal. Its GDS input has run only on a GDS written from
+  the shapes of the TopMetal2 case, which it failed in the same place. A line
+  exactly 5 um wide is not wide by the kit's construction, which is why the
+  5 um straps pass.
+* A run while the flow rewrites build/hsb_chip can mix two flow runs, as
+  happened twice during this work before the target copied its inputs: a
+  clock-tree layout read against the chain map of another placement failed
+  check_floorplan's chain check. The copy shortens that window to the time of
+  the copy but does not close it. The results above were taken from a copy
+  made between two flow runs.
+* The shift power counts no glitches and takes the logic's activity from
+  probability, not from a simulation. The pads' own metal, the bond wires
+  and the package are not in the IR analysis, only the on-chip grid from the
+  pads' block pins inward, and the drop is read at the cell supply pins.
+  Dynamic drop is not measured.

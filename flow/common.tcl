@@ -17,6 +17,32 @@ proc read_slow_libs {} {
     }
 }
 
+# both corners, for hold repair behind the clock tree
+proc read_corner_views {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+}
+
+# The kit's Liberty allows 2.5 ns of slew, so repairs left single-strength
+# gates driving 0.2 pF across the SRAM rows. The flow repairs to a tighter
+# slew of its own, which the constraints do not carry.
+proc layout_settings {} {
+    set_wire_rc -signal -layer Metal3
+    set_wire_rc -clock -layer Metal4
+    set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+    set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+    set_max_transition $::env(REPAIR_SLEW) [current_design]
+}
+
 proc connect_supplies {} {
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -96,4 +122,56 @@ proc clock_sinks {net} {
         }
     }
     return $sinks
+}
+
+# worst and total negative slack per path group, from an endpoint list
+proc group_figures {file} {
+    set figures {}
+    set group ""
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {group (.+)$} $line -> group]} continue
+        if {[regexp {(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> slack]} {
+            set worst [expr {[dict exists $figures $group worst] ? min([dict get $figures $group worst], $slack) : $slack}]
+            dict set figures $group worst $worst
+            set tns [expr {[dict exists $figures $group tns] ? [dict get $figures $group tns] : 0.0}]
+            dict set figures $group tns [expr {$tns + min($slack, 0.0)}]
+        }
+    }
+    close $channel
+    return $figures
+}
+
+proc figure {figures group key} {
+    expr {[dict exists $figures $group $key] ? [dict get $figures $group $key] : 0.0}
+}
+
+# setup and hold per clock, written as STAGE_timing.txt with the paths beside it
+proc report_stage_timing {stage} {
+    set prefix $::reports/$stage
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        group_path -name $name -to $clock
+    }
+    report_checks -path_delay max -group_path_count 1 -format end > ${prefix}_endpoints_worst.txt
+    report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end \
+        > ${prefix}_failing_endpoints.txt
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > ${prefix}_paths.txt
+    report_checks -path_delay min -group_path_count 1 -format end > ${prefix}_hold_worst.txt
+    report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end \
+        > ${prefix}_hold_failing.txt
+    report_checks -path_delay min -group_path_count 3 -digits 3 > ${prefix}_hold_paths.txt
+
+    set worst [group_figures ${prefix}_endpoints_worst.txt]
+    set failing [group_figures ${prefix}_failing_endpoints.txt]
+    set hold_worst [group_figures ${prefix}_hold_worst.txt]
+    set hold_failing [group_figures ${prefix}_hold_failing.txt]
+    set out [open ${prefix}_timing.txt w]
+    puts $out [format "%-12s %10s %12s %10s %12s" group wns_ns tns_ns hold_ns hold_tns_ns]
+    foreach group [lsort -unique [concat [dict keys $worst] [dict keys $hold_worst]]] {
+        puts $out [format "%-12s %10.3f %12.3f %10.3f %12.3f" [string map {{ } _} $group] \
+            [figure $worst $group worst] [figure $failing $group tns] \
+            [figure $hold_worst $group worst] [figure $hold_failing $group tns]]
+    }
+    close $out
 }

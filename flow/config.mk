@@ -15,12 +15,25 @@ export LEF_FILES = $(PLATFORM)/lef/sg13g2_stdcell.lef \
     $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
     phy/hsb_rx_phy.lef \
     phy/hsb_ser_phy.lef
+
+# The platform's Liberty of the line SRAM gives A_DOUT a max_capacitance of
+# 6.4e-14 pF, which no wire meets; the kit's own copy has 0.064 pF, the
+# largest load of its tables. The flow reads run-time copies with that value.
+VIEWS = $(BUILD_DIR)/views
+SRAM_VIEWS = $(VIEWS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+    $(VIEWS)/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 export SLOW_LIB_FILES = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-    $(PLATFORM)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+    $(VIEWS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
     $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     phy/hsb_rx_phy_slow_1p08V_125C.lib \
     phy/hsb_ser_phy_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $(VIEWS)/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
+    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    phy/hsb_rx_phy_fast_1p32V_m40C.lib \
+    phy/hsb_ser_phy_fast_1p32V_m40C.lib
 export FUNC_SDC = constraints/func.sdc
 
 # floorplan
@@ -35,9 +48,13 @@ export TRACK_Y = 0.42
 export LINE_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
 export AUDIO_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
 export SRAM_GAP = 10
+export SRAM_COLUMN_GAP = 40
 export SRAM_HALO = 10
 export SRAM_PIN_HALO = 20
-export STRIP_CHANNEL = 0
+export STRIP_CHANNEL = 290
+export ROOT_BOX_WIDTH = 120
+export ROOT_BOX_HEIGHT = 60
+export MARCH_DENSITY = 0.70
 
 # scan
 export SCAN_KEEP = u_core.u_clock_reset.stagger* u_core.u_clock_reset.u_sync_*
@@ -48,4 +65,23 @@ export LOCKUP_CELL = sg13g2_dllrq_1
 # placement
 export PLACE_DENSITY = 0.70
 export PLACE_TIMING_DRIVEN = 1
+export SETUP_MARGIN = 0.3
+export REPAIR_SLEW = 0.75
 export SIGNAL_LAYERS = Metal1-Metal5
+
+# clock tree and repair behind it
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW = 0.3
+export CTS_PAD_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
+export CTS_PAD_STEP = 0.06
+export HOLD_MARGIN = 0.15
+
+# routing
+export ROUTE_LAYERS = Metal1-Metal5
+export ROUTE_ADJUSTMENTS = Metal1 0.5 Metal2 0.2 Metal3 0.15 Metal4 0.1 Metal5 0.1
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ROUTE_TIME_LIMIT = 3000
+export RCX_RULES = $(PLATFORM)/IHP_rcx_patterns.rules

@@ -63,8 +63,8 @@ set south_pads [llength [lsearch -all -inline -regexp [lmap inst [$block getInst
     {^u_pad_(test|scan|vdd_south|vss_south|iovdd_south|iovss_south)}]]
 set pad_side [expr {2 * ($::env(SEAL_RING) + $::env(BOND_PAD) + $::env(PAD_CELL)) + $south_pads * 80 + $south_pads + 1}]
 
-# each SRAM strip leaves a routing channel between its ends and the core edge
-set strip_width [expr {3 * $line_width + 2 * $::env(SRAM_GAP)}]
+# each row of two line macros leaves a routing channel at both of its ends
+set strip_width [expr {2 * $line_width + $::env(SRAM_COLUMN_GAP)}]
 set strip_side [snap_up [expr {$strip_width + 2 * $::env(STRIP_CHANNEL) + 2 * $band}] 1.0]
 set die_side [expr {max($area_side, $pad_side, $strip_side)}]
 set core_x0 [snap_up $band $::env(TRACK_X)]
@@ -190,14 +190,15 @@ foreach side {north south west east} {
     }
 }
 
-# ports on the outer pins of their pads and PHYs
+# Ports on the outer pins of their pads and PHYs, on a layer that both the pin
+# and the signal routing have: Metal5 at a pad, Metal3 at a PHY.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[$master isCore]} continue
-        set layer [$tech findLayer [expr {[$master isBlock] ? "Metal3" : "TopMetal2"}]]
+        set layer [$tech findLayer [expr {[$master isBlock] ? "Metal3" : "Metal5"}]]
         set box [$iterm getBBox]
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -206,19 +207,31 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# SRAM strips: one along the north edge facing south, then two back-to-back
-# pairs facing outward, leaving three bands for the cells
+# SRAM rows, north to south: an edge row facing south, three back-to-back
+# pairs facing outward and an edge row facing north, which leave four cell
+# bands. A row holds at most two line macros and is centred, so that
+# channels for vertical routes stay open at both of its ends. The last line
+# macro shares the south row with the audio macros, which stand at its west
+# end near the audio unit and the decoder. The two macros of a row stand 40 um
+# apart: with 10 um, the trial route crowded most of its overflow into that
+# gap, the shortest way across the rows from the core's centre.
 set gap $::env(SRAM_GAP)
 set core_height [expr {$core_y1 - $core_y0}]
 set core_width [expr {$core_x1 - $core_x0}]
-set cell_band [expr {($core_height - 5 * $sram_height - 2 * $gap) / 3.0}]
-set strip_x [snap [expr {$core_x0 + ($core_width - $strip_width) / 2.0}] $::env(TRACK_X)]
-set strips [list \
-    [expr {$core_y1 - $sram_height}] R0 \
-    [expr {$core_y0 + 2 * $cell_band + 3 * $sram_height + 2 * $gap}] MX \
-    [expr {$core_y0 + 2 * $cell_band + 2 * $sram_height + $gap}] R0 \
-    [expr {$core_y0 + $cell_band + $sram_height + $gap}] MX \
-    [expr {$core_y0 + $cell_band}] R0]
+set rows {
+    R0 {line 0 line 1}
+    MX {line 2 line 3}
+    R0 {line 4 line 5}
+    MX {line 6 line 7}
+    R0 {line 8 line 9}
+    MX {line 10 line 11}
+    R0 {line 12 line 13}
+    MX {audio 0 audio 1 line 14}
+}
+set row_count [expr {[llength $rows] / 2}]
+set pairs [expr {($row_count - 2) / 2}]
+set band_count [expr {$pairs + 1}]
+set cell_band [expr {($core_height - $row_count * $sram_height - $pairs * $gap) / $band_count}]
 
 proc place_sram {inst x y orient} {
     set x [snap $x $::env(TRACK_X)]
@@ -237,23 +250,109 @@ proc place_sram {inst x y orient} {
         [expr {min($x1, $::core_x1)}] [expr {min($y1, $::core_y1)}]]
 }
 
-set index 0
-foreach {y orient} $strips {
-    for {set column 0} {$column < 3} {incr column} {
-        set x [expr {$strip_x + $column * ($line_width + $gap)}]
-        place_sram [lindex $line_srams $index] $x $y $orient
-        incr index
+# each row's macros west to east; the edge rows touch the core edge, a band
+# lies before each pair and a gap between the rows of a pair
+set y $core_y1
+set band_spans {}
+set row_spans {}
+set narrowest_channel $core_width
+for {set row 0} {$row < $row_count} {incr row} {
+    lassign [lrange $rows [expr {2 * $row}] [expr {2 * $row + 1}]] orient macros
+    if {$row % 2 == 1} {
+        lappend band_spans [list [expr {$y - $cell_band}] $y]
+        set y [expr {$y - $cell_band}]
+    } elseif {$row > 0} {
+        set y [expr {$y - $gap}]
+    }
+    set y [expr {$y - $sram_height}]
+    if {$row == $row_count - 1} { set y $core_y0 }
+
+    set insts {}
+    set width [expr {-$::env(SRAM_COLUMN_GAP)}]
+    foreach {kind index} $macros {
+        set inst [lindex [expr {$kind eq "line" ? $line_srams : $audio_srams}] $index]
+        if {$inst eq ""} { error "no $kind SRAM $index" }
+        lappend insts $inst
+        set width [expr {$width + [[$inst getMaster] getWidth] / double($dbu) + $::env(SRAM_COLUMN_GAP)}]
+    }
+    set x [snap [expr {$core_x0 + ($core_width - $width) / 2.0}] $::env(TRACK_X)]
+    lappend row_spans [list $y $x $width]
+    if {$row > 0 && $row < $row_count - 1} {
+        set narrowest_channel [expr {min($narrowest_channel, $x - $core_x0)}]
+    }
+    foreach inst $insts {
+        place_sram $inst $x $y $orient
+        set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + $::env(SRAM_COLUMN_GAP)}]
+    }
+}
+set listed [llength [concat {*}[lmap {orient macros} $rows { set macros }]]]
+if {$listed != 2 * ([llength $line_srams] + [llength $audio_srams])} {
+    error "the rows place [expr {$listed / 2}] SRAMs of [expr {[llength $line_srams] + [llength $audio_srams]}]"
+}
+
+# Clock roots: the subtree muxes, shift-group gates and reset logic of
+# clock_reset stay in a box on the core's vertical centre line in the band
+# nearest the centre, so that every subtree starts from the same place. With
+# four bands two are equally near; the northern one is nearer the clk_core pad.
+set centre_y [expr {($core_y0 + $core_y1) / 2.0}]
+set root_band {}
+set nearest ""
+foreach span $band_spans {
+    lassign $span low high
+    set distance [expr {$centre_y < $low ? $low - $centre_y : ($centre_y > $high ? $centre_y - $high : 0.0)}]
+    if {$nearest eq "" || $distance < $nearest - 1.0} {
+        set nearest $distance
+        set root_band $span
+    }
+}
+lassign $root_band band_low band_high
+set root_x [expr {($core_x0 + $core_x1) / 2.0}]
+set root_y [expr {($band_low + $band_high) / 2.0}]
+set root_half_width [expr {$::env(ROOT_BOX_WIDTH) / 2.0}]
+set root_half_height [expr {$::env(ROOT_BOX_HEIGHT) / 2.0}]
+set region [odb::dbRegion_create $block clock_roots]
+odb::dbBox_create $region [um [expr {$root_x - $root_half_width}]] [um [expr {$root_y - $root_half_height}]] \
+    [um [expr {$root_x + $root_half_width}]] [um [expr {$root_y + $root_half_height}]]
+set group [odb::dbGroup_create $region clock_roots]
+set root_cells 0
+foreach inst [$block getInsts] {
+    if {[string match {u_core.u_clock_reset.*} [$inst getName]]} {
+        $group addInst $inst
+        incr root_cells
     }
 }
 
-# audio SRAMs side by side at the west end of the south band, facing north
-set x $core_x0
-foreach inst $audio_srams {
-    place_sram $inst $x $core_y0 MX
-    set x [expr {$x + $audio_width + $gap}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+
+# The March controller broadcasts data and addresses to the falling-edge input
+# registers of all 17 SRAMs in half a period, so it stays in a box at the
+# centre of the other band beside the core's centre.
+set march_prefix u_core.u_mbist.u_march.
+set march_cells {}
+set march_area 0.0
+foreach cell [$block getInsts] {
+    if {[string equal -length [string length $march_prefix] $march_prefix [$cell getName]]} {
+        lappend march_cells $cell
+        set name [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_(dfrbpq?)_(\d)$} $name -> kind drive]} { set name sg13g2_s${kind}_$drive }
+        set march_area [expr {$march_area + [master_area $name]}]
+    }
+}
+set march_band [lindex $band_spans [expr {[lsearch -exact $band_spans $root_band] + 1}]]
+lassign $march_band band_low band_high
+set march_height [snap_up [expr {sqrt($march_area / $::env(MARCH_DENSITY) / 2.0)}] $row_height]
+set march_width [expr {2.0 * $march_height}]
+set march_y [expr {($band_low + $band_high - $march_height) / 2.0}]
+set region [odb::dbRegion_create $block bist_march]
+odb::dbBox_create $region [um [expr {$root_x - $march_width / 2.0}]] [um $march_y] \
+    [um [expr {$root_x + $march_width / 2.0}]] [um [expr {$march_y + $march_height}]]
+set group [odb::dbGroup_create $region bist_march]
+foreach cell $march_cells {
+    $group addInst $cell
 }
 
-cut_rows -halo_width_x $::env(SRAM_HALO) -halo_width_y $::env(SRAM_HALO)
+# no rows between the two macros of a row, where no supply strap would reach them
+cut_rows -halo_width_x [expr {max($::env(SRAM_HALO), $::env(SRAM_COLUMN_GAP) / 2.0)}] -halo_width_y $::env(SRAM_HALO)
 
 # the derivation, for the floorplan document
 set out [open $reports/floorplan.txt w]
@@ -270,8 +369,17 @@ puts $out [format "%-28s %12.2f" "die side, south pads (um)" $pad_side]
 puts $out [format "%-28s %12.2f" "die side, strip channels (um)" $strip_side]
 puts $out [format "%-28s %12.2f" "die side (um)" $die_side]
 puts $out [format "%-28s %12.3f" "die area (mm2)" [expr {$die_side * $die_side / 1e6}]]
+puts $out [format "%-28s %12d" "SRAM rows" $row_count]
+puts $out [format "%-28s %12d" "cell bands" $band_count]
 puts $out [format "%-28s %12.2f" "cell band height (um)" $cell_band]
-puts $out [format "%-28s %12.2f" "strip side channels (um)" [expr {$strip_x - $core_x0}]]
+foreach span $row_spans {
+    lassign $span y x width
+    puts $out [format "%-28s %12.2f %9.2f %9.2f" "row y, x, width (um)" $y $x $width]
+}
+puts $out [format "%-28s %12.2f" "narrowest inner channel (um)" $narrowest_channel]
+puts $out [format "%-28s %12.2f %9.2f" "clock root box centre (um)" $root_x $root_y]
+puts $out [format "%-28s %12d" "cells in the root box" $root_cells]
+puts $out [format "%-28s %12.2f x %.2f" "March box (um)" $march_width $march_height]
 puts $out [format "%-28s %12.1f%%" "utilization at synthesis" [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 puts $out [format "%-28s %12.1f%%" "utilization planned" [expr {100 * $planned / ($core_width * $core_height - $macro_area)}]]
 close $out

@@ -62,12 +62,47 @@ foreach group {3 2 1 0} {
     set keyed [lmap inst [dict get $group_flops $group] { list $inst [lindex [centre $inst] 0] }]
     set sorted [lmap item [lsort -integer -index 1 $keyed] { lindex $item 0 }]
     set start 0
+    set slices {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set count [dict get $share $group $chain]
-        set slice [lrange $sorted $start [expr {$start + $count - 1}]]
+        dict set slices $chain [lrange $sorted $start [expr {$start + $count - 1}]]
         incr start $count
+    }
+
+    # A slice whose flip-flops of one subtree are all synchronizer first
+    # stages trades one of them for another flip-flop of that subtree from the
+    # nearest slice that can spare one, so that its segment can end on it.
+    for {set chain 0} {$chain < $chains} {incr chain} {
         set trees {}
-        foreach inst $slice {
+        foreach inst [dict get $slices $chain] {
+            dict lappend trees [dict get $flop_tree $inst] $inst
+        }
+        dict for {tree members} $trees {
+            if {[lsearch -exact [lmap inst $members { synchronizer_stage $inst }] 0] >= 0} continue
+            set traded 0
+            for {set step 1} {$step < $chains && !$traded} {incr step} {
+                foreach other [list [expr {$chain - $step}] [expr {$chain + $step}]] {
+                    if {$other < 0 || $other >= $chains || $traded} continue
+                    set candidates [lmap inst [dict get $slices $other] {
+                        expr {[dict get $flop_tree $inst] == $tree && ![synchronizer_stage $inst] ? $inst : [continue]}
+                    }]
+                    if {[llength $candidates] < 2} continue
+                    set given [lindex $members 0]
+                    set taken [lindex $candidates 0]
+                    dict set slices $chain [lreplace [dict get $slices $chain] \
+                        [lsearch -exact [dict get $slices $chain] $given] [lsearch -exact [dict get $slices $chain] $given] $taken]
+                    dict set slices $other [lreplace [dict get $slices $other] \
+                        [lsearch -exact [dict get $slices $other] $taken] [lsearch -exact [dict get $slices $other] $taken] $given]
+                    set traded 1
+                }
+            }
+            if {!$traded} { error "segment of subtree $tree holds only synchronizer stages" }
+        }
+    }
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set trees {}
+        foreach inst [dict get $slices $chain] {
             dict lappend trees [dict get $flop_tree $inst] $inst
         }
         set upward [expr {$group % 2}]
@@ -81,7 +116,6 @@ foreach group {3 2 1 0} {
             set last [lindex $segment end]
             if {[synchronizer_stage $last]} {
                 set swap [lsearch -not -exact [lmap inst $segment { synchronizer_stage $inst }] 1]
-                if {$swap < 0} { error "segment of subtree $tree holds only synchronizer stages" }
                 set segment [lreplace [lreplace $segment end end [lindex $segment $swap]] $swap $swap $last]
             }
             dict lappend order $chain {*}$segment
@@ -154,12 +188,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $map
 
-# the tie that held SCD low until now
+# The tie that held SCD low until now goes, with the buffer tree that timing-
+# driven placement built on its net, which drives nothing once the chains are
+# stitched.
 set tie_low [$block findInst scan_tie_low]
-if {[llength [[[$tie_low findITerm L_LO] getNet] getITerms]] == 1} {
-    set tie_net [[$tie_low findITerm L_LO] getNet]
-    odb::dbInst_destroy $tie_low
-    odb::dbNet_destroy $tie_net
+set dangling [list $tie_low]
+set nets [list [[$tie_low findITerm L_LO] getNet]]
+for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            error "scan_tie_low still drives [$inst getName]"
+        }
+        lappend dangling $inst
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+    }
+}
+foreach inst $dangling {
+    odb::dbInst_destroy $inst
+}
+foreach net $nets {
+    odb::dbNet_destroy $net
 }
 
 set out [open $reports/scan_chains.txt w]

@@ -30,6 +30,7 @@ foreach inst [flip_flops] {
     }
 
     set master [[$inst getMaster] getName]
+    set group [$inst getGroup]
     regsub {^sg13g2_} $master sg13g2_s scan_master
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -39,6 +40,7 @@ foreach inst [flip_flops] {
     }
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+    if {$group ne "NULL"} { $group addInst $scan }
     dict for {pin net} $nets {
         [$scan findITerm $pin] connect $net
     }

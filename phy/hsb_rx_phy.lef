@@ -585,12 +585,120 @@ MACRO hsb_rx_phy
         RECT 0.000 757.940 2.000 759.940 ;
     END
   END hdmi_d_n[2]
+  PIN iovss
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER Metal3 ;
+        RECT 77.000 0.000 102.500 1400.000 ;
+    END
+    PORT
+      LAYER Metal3 ;
+        RECT 104.500 0.000 130.000 1400.000 ;
+    END
+    PORT
+      LAYER Metal3 ;
+        RECT 196.000 0.000 204.000 1400.000 ;
+    END
+    PORT
+      LAYER Metal4 ;
+        RECT 77.000 0.000 102.500 1400.000 ;
+    END
+    PORT
+      LAYER Metal4 ;
+        RECT 104.500 0.000 130.000 1400.000 ;
+    END
+    PORT
+      LAYER Metal4 ;
+        RECT 196.000 0.000 204.000 1400.000 ;
+    END
+    PORT
+      LAYER Metal5 ;
+        RECT 77.000 0.000 102.500 1400.000 ;
+    END
+    PORT
+      LAYER Metal5 ;
+        RECT 104.500 0.000 130.000 1400.000 ;
+    END
+    PORT
+      LAYER Metal5 ;
+        RECT 196.000 0.000 204.000 1400.000 ;
+    END
+    PORT
+      LAYER TopMetal1 ;
+        RECT 77.000 0.000 102.500 1400.000 ;
+    END
+    PORT
+      LAYER TopMetal1 ;
+        RECT 104.500 0.000 130.000 1400.000 ;
+    END
+    PORT
+      LAYER TopMetal1 ;
+        RECT 196.000 0.000 204.000 1400.000 ;
+    END
+    PORT
+      LAYER TopMetal2 ;
+        RECT 78.500 0.000 101.000 1400.000 ;
+    END
+    PORT
+      LAYER TopMetal2 ;
+        RECT 106.000 0.000 128.500 1400.000 ;
+    END
+    PORT
+      LAYER TopMetal2 ;
+        RECT 197.500 0.000 202.500 1400.000 ;
+    END
+  END iovss
+  PIN iovdd
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER Metal3 ;
+        RECT 136.000 0.000 161.500 1400.000 ;
+    END
+    PORT
+      LAYER Metal3 ;
+        RECT 163.500 0.000 189.000 1400.000 ;
+    END
+    PORT
+      LAYER Metal4 ;
+        RECT 136.000 0.000 161.500 1400.000 ;
+    END
+    PORT
+      LAYER Metal4 ;
+        RECT 163.500 0.000 189.000 1400.000 ;
+    END
+    PORT
+      LAYER Metal5 ;
+        RECT 136.000 0.000 161.500 1400.000 ;
+    END
+    PORT
+      LAYER Metal5 ;
+        RECT 163.500 0.000 189.000 1400.000 ;
+    END
+    PORT
+      LAYER TopMetal1 ;
+        RECT 136.000 0.000 161.500 1400.000 ;
+    END
+    PORT
+      LAYER TopMetal1 ;
+        RECT 163.500 0.000 189.000 1400.000 ;
+    END
+    PORT
+      LAYER TopMetal2 ;
+        RECT 137.500 0.000 160.000 1400.000 ;
+    END
+    PORT
+      LAYER TopMetal2 ;
+        RECT 165.000 0.000 187.500 1400.000 ;
+    END
+  END iovdd
   PIN VSS
     DIRECTION INOUT ;
     USE GROUND ;
     PORT
       LAYER TopMetal1 ;
-        RECT 228.000 0.000 236.000 1400.000 ;
+        RECT 228.000 5.000 236.000 1395.000 ;
     END
   END VSS
   PIN VDD
@@ -598,7 +706,7 @@ MACRO hsb_rx_phy
     USE POWER ;
     PORT
       LAYER TopMetal1 ;
-        RECT 239.000 0.000 247.000 1400.000 ;
+        RECT 239.000 5.000 247.000 1395.000 ;
     END
   END VDD
   OBS
@@ -607,13 +715,53 @@ MACRO hsb_rx_phy
     LAYER Metal2 ;
       RECT 0.000 0.000 250.000 1400.000 ;
     LAYER Metal3 ;
-      RECT 3.000 0.000 248.000 1400.000 ;
+      RECT 3.000 0.000 77.000 1400.000 ;
+    LAYER Metal3 ;
+      RECT 102.500 0.000 104.500 1400.000 ;
+    LAYER Metal3 ;
+      RECT 130.000 0.000 136.000 1400.000 ;
+    LAYER Metal3 ;
+      RECT 161.500 0.000 163.500 1400.000 ;
+    LAYER Metal3 ;
+      RECT 189.000 0.000 196.000 1400.000 ;
+    LAYER Metal3 ;
+      RECT 204.000 0.000 248.000 1400.000 ;
     LAYER Metal4 ;
-      RECT 0.000 0.000 250.000 1400.000 ;
+      RECT 0.000 0.000 77.000 1400.000 ;
+    LAYER Metal4 ;
+      RECT 102.500 0.000 104.500 1400.000 ;
+    LAYER Metal4 ;
+      RECT 130.000 0.000 136.000 1400.000 ;
+    LAYER Metal4 ;
+      RECT 161.500 0.000 163.500 1400.000 ;
+    LAYER Metal4 ;
+      RECT 189.000 0.000 196.000 1400.000 ;
+    LAYER Metal4 ;
+      RECT 204.000 0.000 250.000 1400.000 ;
     LAYER Metal5 ;
-      RECT 0.000 0.000 250.000 1400.000 ;
+      RECT 0.000 0.000 77.000 1400.000 ;
+    LAYER Metal5 ;
+      RECT 102.500 0.000 104.500 1400.000 ;
+    LAYER Metal5 ;
+      RECT 130.000 0.000 136.000 1400.000 ;
+    LAYER Metal5 ;
+      RECT 161.500 0.000 163.500 1400.000 ;
+    LAYER Metal5 ;
+      RECT 189.000 0.000 196.000 1400.000 ;
+    LAYER Metal5 ;
+      RECT 204.000 0.000 250.000 1400.000 ;
     LAYER TopMetal1 ;
-      RECT 0.000 0.000 224.000 1400.000 ;
+      RECT 0.000 0.000 77.000 1400.000 ;
+    LAYER TopMetal1 ;
+      RECT 102.500 0.000 104.500 1400.000 ;
+    LAYER TopMetal1 ;
+      RECT 130.000 0.000 136.000 1400.000 ;
+    LAYER TopMetal1 ;
+      RECT 161.500 0.000 163.500 1400.000 ;
+    LAYER TopMetal1 ;
+      RECT 189.000 0.000 196.000 1400.000 ;
+    LAYER TopMetal1 ;
+      RECT 204.000 0.000 224.000 1400.000 ;
   END
 END hsb_rx_phy
 

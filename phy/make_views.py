@@ -18,6 +18,26 @@ ANALOG_PITCH = 40 * TRACK_Y
 ANALOG_WIDTH = 2.0
 
 # the cell side faces east at R0: west PHY at R0, east PHY at R180
+
+# The PHY stands in the pad ring, so it carries the ring's supply rails from
+# one end to the other, at the depths that the kit's pad cells have them
+# (measured from the bond edge of a 180 um pad, whose inner edge lines up
+# with the PHY's). The core supply reaches the PHY from the core ring instead,
+# over TopMetal1 stripes along the cell side. These stop short of the PHY's
+# ends, where the pad ring's own VDD and VSS rails on TopMetal1 abut it at
+# other depths.
+PAD_DEPTH = 180.0
+RING_RAILS = {
+    "iovss": {layer: [(7.0, 32.5), (34.5, 60.0), (126.0, 134.0)]
+              for layer in ("Metal3", "Metal4", "Metal5", "TopMetal1")},
+    "iovdd": {layer: [(66.0, 91.5), (93.5, 119.0)] for layer in ("Metal3", "Metal4", "Metal5", "TopMetal1")},
+}
+RING_RAILS["iovss"]["TopMetal2"] = [(8.5, 31.0), (36.0, 58.5), (127.5, 132.5)]
+RING_RAILS["iovdd"]["TopMetal2"] = [(67.5, 90.0), (95.0, 117.5)]
+CORE_STRIPES = {"VSS": DEPTH - 22.0, "VDD": DEPTH - 11.0}
+CORE_STRIPE_WIDTH = 8.0
+CORE_STRIPE_INSET = 5.0
+USE = {"iovss": "GROUND", "iovdd": "POWER", "VSS": "GROUND", "VDD": "POWER"}
 CORNERS = {
     "slow_1p08V_125C": {"voltage": 1.08, "temperature": 125, "scale": 1.0},
     "typ_1p20V_25C": {"voltage": 1.20, "temperature": 25, "scale": 0.66},
@@ -96,32 +116,42 @@ def lef(name, phy):
             "    END",
             f"  END {pin}",
         ]
-    # supply stripes on TopMetal1 along the cell side, reached from the core ring
-    for pin, use, left in (("VSS", "GROUND", DEPTH - 22.0), ("VDD", "POWER", DEPTH - 11.0)):
-        lines += [
-            f"  PIN {pin}",
-            "    DIRECTION INOUT ;",
-            f"    USE {use} ;",
-            "    PORT",
-            "      LAYER TopMetal1 ;",
-            f"        RECT {left:.3f} 0.000 {left + 8.0:.3f} {LENGTH:.3f} ;",
-            "    END",
-            f"  END {pin}",
-        ]
+    offset = DEPTH - PAD_DEPTH
+    rails = {pin: {layer: [(offset + low, offset + high) for low, high in spans] for layer, spans in layers.items()}
+             for pin, layers in RING_RAILS.items()}
+    for pin, left in CORE_STRIPES.items():
+        rails[pin] = {"TopMetal1": [(left, left + CORE_STRIPE_WIDTH)]}
+    for pin, layers in rails.items():
+        inset = CORE_STRIPE_INSET if pin in CORE_STRIPES else 0.0
+        lines += [f"  PIN {pin}", "    DIRECTION INOUT ;", f"    USE {USE[pin]} ;"]
+        for layer, spans in layers.items():
+            for low, high in spans:
+                lines += [
+                    "    PORT",
+                    f"      LAYER {layer} ;",
+                    f"        RECT {low:.3f} {inset:.3f} {high:.3f} {LENGTH - inset:.3f} ;",
+                    "    END",
+                ]
+        lines += [f"  END {pin}"]
+
+    # Obstructions everywhere but on the rails, at the pins, and on TopMetal1
+    # at the cell side, where the flow's straps reach the core stripes and the
+    # core ring passes close by. TopMetal2 carries the IO rails alone and gets
+    # no obstruction, whose corners would meet the pad fillers' at the ends.
+    cell_side = (min(CORE_STRIPES.values()) - 4.0, DEPTH)
+    free = {"Metal3": [(0.0, ANALOG_WIDTH + 1.0), (DEPTH - PIN_DEPTH - 1.0, DEPTH)],
+            "TopMetal1": [cell_side]}
+    for layers in rails.values():
+        for layer, spans in layers.items():
+            free.setdefault(layer, []).extend(spans)
+    lines += ["  OBS"]
+    for layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"):
+        edge = 0.0
+        for low, high in sorted(free.get(layer, [])) + [(DEPTH, DEPTH)]:
+            if low > edge:
+                lines += [f"    LAYER {layer} ;", f"      RECT {edge:.3f} 0.000 {low:.3f} {LENGTH:.3f} ;"]
+            edge = max(edge, high)
     lines += [
-        "  OBS",
-        "    LAYER Metal1 ;",
-        f"      RECT 0.000 0.000 {DEPTH:.3f} {LENGTH:.3f} ;",
-        "    LAYER Metal2 ;",
-        f"      RECT 0.000 0.000 {DEPTH:.3f} {LENGTH:.3f} ;",
-        "    LAYER Metal3 ;",
-        f"      RECT {ANALOG_WIDTH + 1.0:.3f} 0.000 {DEPTH - PIN_DEPTH - 1.0:.3f} {LENGTH:.3f} ;",
-        "    LAYER Metal4 ;",
-        f"      RECT 0.000 0.000 {DEPTH:.3f} {LENGTH:.3f} ;",
-        "    LAYER Metal5 ;",
-        f"      RECT 0.000 0.000 {DEPTH:.3f} {LENGTH:.3f} ;",
-        "    LAYER TopMetal1 ;",
-        f"      RECT 0.000 0.000 {DEPTH - 26.0:.3f} {LENGTH:.3f} ;",
         "  END",
         f"END {name}",
         "",

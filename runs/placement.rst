@@ -3,8 +3,9 @@ Placement at full size
 
 The flow was run from synthesis to placement on the whole chip on 25 December
 2026 (``make place``, netlist of 65,862 standard cells and 11,252 flip-flops).
-The picture ``placement.png`` beside this file was drawn from the placed DEF by
-``make image`` (flow/image.tcl); the supply grid is hidden so that the rows show.
+Its picture is no longer kept: ``placement.png`` beside this file now shows the
+placement of the revised floorplan (Floorplan revision 2: rows of two line
+macros).
 
 Placed timing
 -------------

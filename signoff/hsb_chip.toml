@@ -93,7 +93,18 @@ reason = "TMDS and serial-link pairs run straight between the chip's ports and t
 name = ["u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
 reason = "the 10 pF board load lies beyond the output pad's Liberty limit of about 2 pF, inside its delay tables"
 
+[[timing.macro_pin]]
+name = ["u_core.u_line_buffer.u_bank.g_macro*.u_sram.u_macro/A_DOUT*"]
+reason = "the platform's Liberty of the 256x48 SRAM gives A_DOUT a max_capacitance of 6.4e-14 pF, which no wire meets; the kit's own Liberty of the same macro and the largest load of its delay tables give 0.064 pF, and each pin drives one register beside the macro"
+
 # crossings
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+modes = ["func", "mbist"]
+reason = "rst_n clears the SPI frame logic and the SPI side of its request handshakes directly, as spi_cs_n high does; SCLK runs only during a transfer, which starts with spi_cs_n falling after the release, so no SCLK edge meets the release (specification, Resets)"
 
 [[crossing]]
 scheme = "reset"

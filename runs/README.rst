@@ -1,0 +1,101 @@
+Runs
+====
+
+Every run below is of the whole chip at full size, from the build of the day
+(build/hsb_chip, reports under build/hsb_chip/reports). WNS and TNS are the
+clk_core figures at the slow corner in the functional mode; clk_char and
+clk_spi met setup in every run listed. Hold is the worst hold slack of the
+stage's own repair corners. Overflow is that of the stage's global route,
+against the adjusted capacity of each layer. Area is the standard-cell area
+(fill excluded) over the core less the SRAMs, as ``scripts/check_floorplan``
+counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (record)
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow (tracks)
+     - DRC
+     - area
+   * - strips of three (Placement at full size)
+     - placement
+     - -0.674
+     - -0.75
+     - not repaired
+     - 59,915
+     - not routed
+     - 61.7%
+   * - rows of two, no regions (Floorplan revision 2)
+     - placement
+     - +0.190
+     - 0
+     - not repaired
+     - 13,541 (806 at the later settings)
+     - not routed
+     - not measured
+   * - BIST fences, first tree and route (Detailed routing)
+     - detailed route
+     - -0.330 routed, global-route parasitics
+     - -1.92
+     - +0.150
+     - 806 placed, 868 routed
+     - 8 supply shorts at the PHYs' ends
+     - not measured
+   * - March box (Floorplan revision 2; Detailed routing)
+     - detailed route
+     - -0.140 routed, global-route parasitics
+     - -0.68
+     - +0.170
+     - 69 placed, 822 routed
+     - 0, and 4 markers between the PHYs' and fillers' obstructions
+     - not measured
+   * - 40 um row gaps, tree balanced (Clock tree at full size; Detailed routing)
+     - detailed route
+     - -1.570 routed, extracted; sign-off -2.151
+     - -232.01; sign-off -588.2
+     - +0.110; sign-off -0.380 in the test modes
+     - 8 placed, 11 routed
+     - 0
+     - 68.1%
+   * - repair slew 0.75 ns, test-mode hold (Detailed routing)
+     - detailed route
+     - -0.830 routed, extracted
+     - -73.92
+     - +0.130
+     - 2 placed
+     - 0
+     - not measured
+   * - the same, one repair round on extracted parasitics (Detailed routing)
+     - detailed route
+     - -3.230 routed, extracted
+     - -571.36
+     - +0.100
+     - 2 placed
+     - 0
+     - not measured
+   * - the same without the comparator fences, last run (all records)
+     - detailed route
+     - -1.090 routed, extracted; sign-off -1.585
+     - -116.96; sign-off -346.9
+     - +0.150; sign-off -0.273 in the test modes
+     - 1 placed, 1 routed
+     - 0
+     - 68.3% (61.6% placed)
+
+Records
+-------
+
+* Placement at full size: the first placement, with strips of three.
+* Floorplan revision 2: rows of two line macros, regions and row gaps, judged
+  by the trial global route.
+* Clock tree at full size: the tree, the test clock's trunk and the balancing
+  of the subtrees.
+* Detailed routing: the supply shorts at the PHYs, the routed timing and its
+  repair.
+
+The pictures ``placement.png`` and ``route.png`` were drawn from the placed and
+the routed DEF of the last run by ``make image`` and ``make route``.
