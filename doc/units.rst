@@ -158,6 +158,12 @@ for one cycle; raise bist_en with bist_men low for one cycle; run the March
 elements; drop bist_men for one cycle, drop bist_en, wait one more cycle; pulse
 slots_clear; drop mem_block, bist_active, pkt_hold and rx_hold.
 
+The line buffer registers the BIST bus once more in each bank, on the bank's
+clock, so a line macro returns its BIST read data three cycles after the request
+leaves the mbist registers and an audio macro two. mbist compares each macro at
+its own latency. The same bank stage delays every functional line buffer request
+by one cycle.
+
 Clock subtrees
 --------------
 

@@ -474,6 +474,8 @@ module line_buffer_tb;
     @(negedge clk);
     bist_ren = 1'b0;
     bist_men = 1'b0;
+    // the bank registers the bist bus once more, so the word arrives a cycle later
+    @(negedge clk);
     @(negedge clk);
     for (int m = 0; m < 15; m++) begin
       if (bist_dout[48*m +: 48] != pattern) begin

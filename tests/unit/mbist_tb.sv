@@ -70,6 +70,33 @@ module mbist_tb;
     .fail_addr(fail_addr)
   );
 
+  // the line buffer banks register the bist bus once before their macros
+  logic         bank_bist_en;
+  logic         bank_bist_men;
+  logic         bank_bist_wen;
+  logic         bank_bist_ren;
+  logic [7:0]   bank_bist_addr;
+  logic [47:0]  bank_bist_din;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_bist_en <= 1'b0;
+      bank_bist_men <= 1'b0;
+      bank_bist_wen <= 1'b0;
+      bank_bist_ren <= 1'b0;
+    end else begin
+      bank_bist_en <= bist_en;
+      bank_bist_men <= bist_men;
+      bank_bist_wen <= bist_wen;
+      bank_bist_ren <= bist_ren;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_bist_addr <= bist_addr;
+    bank_bist_din <= bist_din;
+  end
+
   for (genvar m = 0; m < LINE_MACROS; m++) begin : g_line
     hsb_sram_256x48 u_sram (
       .clk(clk),
@@ -80,12 +107,12 @@ module mbist_tb;
       .addr(8'd0),
       .din(48'd0),
       .dout(lb_dout[48*m +: 48]),
-      .bist_en(bist_en),
-      .bist_men(bist_men),
-      .bist_wen(bist_wen),
-      .bist_ren(bist_ren),
-      .bist_addr(bist_addr),
-      .bist_din(bist_din)
+      .bist_en(bank_bist_en),
+      .bist_men(bank_bist_men),
+      .bist_wen(bank_bist_wen),
+      .bist_ren(bank_bist_ren),
+      .bist_addr(bank_bist_addr),
+      .bist_din(bank_bist_din)
     );
   end
 
@@ -114,17 +141,22 @@ module mbist_tb;
   int          fault_bit = 0;
   logic        fault_value = 1'b0;
   int          fault_address = NO_ADDRESS;
-  logic [7:0]  read_address [1:2];
+  logic [7:0]  read_address [1:3];
+  logic [7:0]  fault_read_address;
 
   always_ff @(posedge clk) begin
     read_address[1] <= bist_addr;
     read_address[2] <= read_address[1];
+    read_address[3] <= read_address[2];
   end
+
+  // a line macro returns its word a cycle later than an audio macro
+  assign fault_read_address = (fault_macro < LINE_MACROS) ? read_address[3] : read_address[2];
 
   always_comb begin
     lb_dout_seen = lb_dout;
     audio_dout_seen = audio_dout;
-    if (fault_macro >= 0 && (fault_address == NO_ADDRESS || fault_address == int'(read_address[2]))) begin
+    if (fault_macro >= 0 && (fault_address == NO_ADDRESS || fault_address == int'(fault_read_address))) begin
       if (fault_macro < LINE_MACROS) begin
         lb_dout_seen[48*fault_macro + fault_bit] = fault_value;
       end else begin
