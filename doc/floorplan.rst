@@ -212,7 +212,7 @@ so it stands at the centre of band 3.
 Power grid
 ----------
 
-Metal1 rails run along the rows. TopMetal1 straps (4 um, pitch 75.6 um) cross
+Metal1 rails run along the rows. TopMetal1 straps (4 um, pitch 37.8 um) cross
 the core upright and TopMetal2 straps (5 um, pitch 75.6 um) across it, both
 running into the core ring, which is 8 um wide on both layers with 5 um between
 VDD and VSS. TopMetal2 lines wider than 5 um keep 5 um from a neighbour that
@@ -225,7 +225,11 @@ generator lays nothing outside the core. Signals route on Metal1 to Metal5.
 
 Metal5 straps across the cell rows, as first planned, block the rail vias of the
 rows under them (the grid generator reports rails it cannot join, PDN-0179), so
-Metal5 carries supply over the SRAMs only.
+Metal5 carries supply over the SRAMs only. The rails therefore carry the current
+to the nearest TopMetal1 strap, and the strap pitch sets the drop. At 75.6 um
+the routed layout of the first full sign-off dropped 1.85% of VDD at the
+workload's power (limit 1.6%) and 5.7% at 1.25 times shift power (limit 2%);
+the pitch was halved to 37.8 um, which divides the rail drop by about four.
 
 Scan
 ----

@@ -18,7 +18,9 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 5.0 -core_offsets 3.0 \
     -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 18.9 -extend_to_core_ring
+# TopMetal1 every 37.8 um: at 75.6 um the Metal1 rails between straps dropped
+# 1.85% of VDD at the workload's power and 5.7% at 1.25 x shift power
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 37.8 -offset 18.9 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 18.9 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
