@@ -126,7 +126,8 @@ corners, and a simulation model) are part of this project.
        3.313 ns (40% of the character period) after the edge
    * - rx_locked
      - out
-     - high while the PHY is locked; asynchronous
+     - high while the PHY is locked; changes after a rising rx_clk edge, and
+       the core treats it as asynchronous
    * - rx_enable
      - in
      - enables the PHY; static (register CONTROL)
@@ -158,7 +159,8 @@ rx_locked is low; rx_char is then undefined.
        rising tx_clk edge
    * - link_up
      - out
-     - high while the serial link is up; asynchronous
+     - high while the serial link is up; changes after a rising tx_clk edge,
+       and the core treats it as asynchronous
    * - tx_enable
      - in
      - enables the PHY; static (register CONTROL)

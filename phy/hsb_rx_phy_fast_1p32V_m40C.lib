@@ -83,6 +83,23 @@ library (hsb_rx_phy_fast_1p32V_m40C) {
       max_capacitance : 0.2;
       related_power_pin : "VDD";
       related_ground_pin : "VSS";
+      timing () {
+        related_pin : "rx_clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (phy_load) {
+          values ("1.4382, 1.4423, 1.4504, 1.4639, 1.4909");
+        }
+        cell_fall (phy_load) {
+          values ("1.4382, 1.4423, 1.4504, 1.4639, 1.4909");
+        }
+        rise_transition (phy_load) {
+          values ("0.0394, 0.0495, 0.0698, 0.1035, 0.1710");
+        }
+        fall_transition (phy_load) {
+          values ("0.0394, 0.0495, 0.0698, 0.1035, 0.1710");
+        }
+      }
     }
     bus (rx_char) {
       bus_type : bus60;

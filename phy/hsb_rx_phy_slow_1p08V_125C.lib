@@ -83,6 +83,23 @@ library (hsb_rx_phy_slow_1p08V_125C) {
       max_capacitance : 0.2;
       related_power_pin : "VDD";
       related_ground_pin : "VSS";
+      timing () {
+        related_pin : "rx_clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (phy_load) {
+          values ("3.1960, 3.2050, 3.2230, 3.2530, 3.3130");
+        }
+        cell_fall (phy_load) {
+          values ("3.1960, 3.2050, 3.2230, 3.2530, 3.3130");
+        }
+        rise_transition (phy_load) {
+          values ("0.0875, 0.1100, 0.1550, 0.2300, 0.3800");
+        }
+        fall_transition (phy_load) {
+          values ("0.0875, 0.1100, 0.1550, 0.2300, 0.3800");
+        }
+      }
     }
     bus (rx_char) {
       bus_type : bus60;

@@ -83,6 +83,23 @@ library (hsb_rx_phy_typ_1p20V_25C) {
       max_capacitance : 0.2;
       related_power_pin : "VDD";
       related_ground_pin : "VSS";
+      timing () {
+        related_pin : "rx_clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (phy_load) {
+          values ("2.1094, 2.1153, 2.1272, 2.1470, 2.1866");
+        }
+        cell_fall (phy_load) {
+          values ("2.1094, 2.1153, 2.1272, 2.1470, 2.1866");
+        }
+        rise_transition (phy_load) {
+          values ("0.0577, 0.0726, 0.1023, 0.1518, 0.2508");
+        }
+        fall_transition (phy_load) {
+          values ("0.0577, 0.0726, 0.1023, 0.1518, 0.2508");
+        }
+      }
     }
     bus (rx_char) {
       bus_type : bus60;

@@ -135,6 +135,23 @@ library (hsb_ser_phy_fast_1p32V_m40C) {
       max_capacitance : 0.2;
       related_power_pin : "VDD";
       related_ground_pin : "VSS";
+      timing () {
+        related_pin : "tx_clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (phy_load) {
+          values ("1.1192, 1.1232, 1.1313, 1.1448, 1.1718");
+        }
+        cell_fall (phy_load) {
+          values ("1.1192, 1.1232, 1.1313, 1.1448, 1.1718");
+        }
+        rise_transition (phy_load) {
+          values ("0.0394, 0.0495, 0.0698, 0.1035, 0.1710");
+        }
+        fall_transition (phy_load) {
+          values ("0.0394, 0.0495, 0.0698, 0.1035, 0.1710");
+        }
+      }
     }
     pin (link_p) {
       direction : output;

@@ -135,6 +135,23 @@ library (hsb_ser_phy_slow_1p08V_125C) {
       max_capacitance : 0.2;
       related_power_pin : "VDD";
       related_ground_pin : "VSS";
+      timing () {
+        related_pin : "tx_clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (phy_load) {
+          values ("2.4870, 2.4960, 2.5140, 2.5440, 2.6040");
+        }
+        cell_fall (phy_load) {
+          values ("2.4870, 2.4960, 2.5140, 2.5440, 2.6040");
+        }
+        rise_transition (phy_load) {
+          values ("0.0875, 0.1100, 0.1550, 0.2300, 0.3800");
+        }
+        fall_transition (phy_load) {
+          values ("0.0875, 0.1100, 0.1550, 0.2300, 0.3800");
+        }
+      }
     }
     pin (link_p) {
       direction : output;

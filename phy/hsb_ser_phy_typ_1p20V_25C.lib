@@ -135,6 +135,23 @@ library (hsb_ser_phy_typ_1p20V_25C) {
       max_capacitance : 0.2;
       related_power_pin : "VDD";
       related_ground_pin : "VSS";
+      timing () {
+        related_pin : "tx_clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (phy_load) {
+          values ("1.6414, 1.6474, 1.6592, 1.6790, 1.7186");
+        }
+        cell_fall (phy_load) {
+          values ("1.6414, 1.6474, 1.6592, 1.6790, 1.7186");
+        }
+        rise_transition (phy_load) {
+          values ("0.0577, 0.0726, 0.1023, 0.1518, 0.2508");
+        }
+        fall_transition (phy_load) {
+          values ("0.0577, 0.0726, 0.1023, 0.1518, 0.2508");
+        }
+      }
     }
     pin (link_p) {
       direction : output;

@@ -267,7 +267,9 @@ def liberty(name, corner, figures):
         lines += plain_pin("char_clk", "output", output_cap)
         lines += plain_pin("rx_clk", "input", clock_pin)
         lines += plain_pin("rx_enable", "input", input_cap)
-        lines += plain_pin("rx_locked", "output", output_cap)
+        # the lock status changes after an rx_clk edge; the arc gives the
+        # asynchronous-input constraints on it a start point
+        lines += plain_pin("rx_locked", "output", output_cap + output_arc("rx_clk", 3.313, scale))
         lines += ["    bus (rx_char) {", "      bus_type : bus60;", "      direction : output;", *output_cap]
         lines += output_arc("rx_clk", 3.313, scale)
         lines += ["    }"]
@@ -279,7 +281,7 @@ def liberty(name, corner, figures):
         lines += plain_pin("tx_valid", "input", input_cap + input_checks("tx_clk", 2.604 * scale, 0.05))
         lines += plain_pin("tx_ready", "output", output_cap + output_arc("tx_clk", 2.604, scale))
         lines += plain_pin("tx_enable", "input", input_cap)
-        lines += plain_pin("link_up", "output", output_cap)
+        lines += plain_pin("link_up", "output", output_cap + output_arc("tx_clk", 2.604, scale))
         for pin in ("link_p", "link_n"):
             lines += plain_pin(pin, "output")
     lines += ["  }", "}", ""]
