@@ -87,3 +87,4 @@ ci:
 	scripts/ci
 include flow/finish.mk
 include flow/budgets.mk
+include flow/check_route.mk
