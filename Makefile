@@ -88,3 +88,4 @@ ci:
 include flow/finish.mk
 include flow/budgets.mk
 include flow/check_route.mk
+include flow/signoff.mk

@@ -3,12 +3,12 @@ design = "design.json"
 
 # the layout judged; -D layout=5_place takes the placed one
 [vars]
-layout = "final"
+layout = "7_route"
 
 [files]
 synth = "build/hsb_chip/1_synth.v"
 def = "build/hsb_chip/$layout.def"
-gds = "build/hsb_chip/final.gds"
+gds = "build/hsb_chip/hsb_chip.gds"
 
 # modes
 
