@@ -469,3 +469,190 @@ Known problems
 * The port nets have no wire between the port's pin and its pad's pin, which
   lie on each other; the extractor reports them open and keeps the result.
 * Bond pads are not placed.
+
+GDS and fill
+------------
+
+``make gds`` turns the routed DEF into the hand-off GDS,
+build/hsb_chip/hsb_chip.gds, and draws it to reports/final.png. It reads
+build/hsb_chip/7_route.def unless FINISH_DEF names another DEF. The steps, all
+in KLayout, are:
+
+1. The kit's seal ring script draws the seal ring at the die size. Its rings
+   lie between 25 and 36.4 um from the die edge, and its EdgeSeal boundary
+   covers the die.
+2. The DEF is read with the flow's LEFs and a run-time copy of the platform's
+   layer map that also labels LEF pins. Every macro is first drawn from its
+   LEF, then each standard cell, pad cell and SRAM is replaced by the kit's own
+   layout. The step stops if a master other than the PHYs is left without one.
+3. The die outline is drawn on prBoundary (189/0), which the density rules take
+   as the chip area.
+4. The seal ring and the fill are placed in the top cell hsb_chip itself, since
+   sign-off refuses a wrapper cell above the design.
+
+The PHYs have no layout. Sign-off takes a macro that has a LEF, Liberty and
+model but no GDS as a black box: its inside is not checked, the DRC checks its
+pin metal and the spacing to it, and the LVS needs metal under each LEF pin and
+compares the pins with the netlist. The PHY cells in the GDS therefore hold
+only what their LEF gives: each pin as metal on the drawing and pin purposes,
+labelled with its name, the obstructions on the boundary purpose (datatype 4,
+which no mask uses) and the outline. No fill is placed in them or within 2 um
+of them. The PHYs' own layouts must replace these cells before tape-out.
+
+Fill is placed tile by tile (tiles of about 250 um), each pattern on a grid that
+spans the die. A box goes only where its frame, the box with half the gap to
+its neighbours, lies in the free area of one tile, and each pattern fills what
+the frames of the one before left free, so boxes of neighbouring tiles and of
+different patterns keep their spacing. The fill zone is everything inside the
+seal ring and at least 5 um from it (Seal.b asks for 4.9 um), less the PHYs.
+Activ and GatPoly fill keep 1.2 um from every cell outline and stay out of the
+pad ring. Metal fill also goes into the pad cells, keeps out of the SRAMs below
+Metal5 and out of any nofill marker, and keeps the space below from drawn metal
+of its own layer.
+
+.. list-table:: fill patterns, um
+   :header-rows: 1
+
+   * - layer
+     - boxes, in pass order
+     - steps
+     - space to drawn shapes
+   * - Activ and GatPoly
+     - Activ 4.6 under GatPoly 5.0, then Activ 1.6 under GatPoly 2.0
+     - 5.85, 2.85
+     - 1.2 to cell outlines
+   * - Metal1
+     - 4.55; 2.0 x 2.3 between the rails of each row; 1.6; 4.9 x 1.0
+     - 5.0; 2.5 x 3.78 from the first row; 2.05; 5.35 x 1.45
+     - 0.45
+   * - Metal2
+     - 4.55; 1.6; 1.0 x 4.9 centred between tracks, in three passes a track
+       apart; 4.9 x 1.0; 1.0 x 2.0
+     - 5.0; 2.05; 1.44 x 5.35; 5.35 x 1.45; 1.44 x 2.45
+     - 0.42
+   * - Metal3 to Metal5
+     - 2.0
+     - 2.9
+     - 0.6
+   * - TopMetal1, TopMetal2
+     - 9.6
+     - 12.8
+     - 3.2
+
+The GatPoly square covers its Activ square by 0.2 um (GFil.j asks for 0.18 um).
+Fill boxes are 1 to 5 um wide (5 to 10 um on the top metals) and keep at least
+0.42 um from each other (0.8 um on GatPoly, 3.2 um on the top metals), as the
+kit's extra fill rules ask, though those rules were not run. None of the kit's
+layouts used here has a TRANS shape, which fill must also keep clear of. The
+routing leaves Metal2 the least room, so it gets the narrowest patterns.
+
+The densities below come from the run of 25 December 2026 on the routed DEF
+written at 12:29 UTC (``make gds`` with that DEF copied aside, 7.5 minutes:
+20 s to merge the layouts, 6 minutes of fill). The estimate in
+reports/final_density.txt uses the density deck's windows of 800 um in steps
+of 400 um, the last row and column flush with the die edge. On an earlier GDS
+it matched the kit's density deck to 0.1 point on every global figure and on
+the lowest windows.
+
+.. list-table:: density after fill, %
+   :header-rows: 1
+
+   * - layer
+     - whole die
+     - limits
+     - lowest window
+     - highest window
+     - window limits
+   * - Activ
+     - 38.4
+     - 35 to 55
+     - 25.8
+     - 47.0
+     - 25 to 65
+   * - GatPoly
+     - 20.2
+     - 15 or more
+     - 14.8
+     - 24.7
+     - none
+   * - Metal1
+     - 41.6
+     - 35 to 60
+     - 23.0
+     - 51.7
+     - 25 to 75
+   * - Metal2
+     - 35.2
+     - 35 to 60
+     - 14.2
+     - 46.2
+     - 25 to 75
+   * - Metal3
+     - 40.2
+     - 35 to 60
+     - 29.3
+     - 48.1
+     - 25 to 75
+   * - Metal4
+     - 41.0
+     - 35 to 60
+     - 29.4
+     - 49.2
+     - 25 to 75
+   * - Metal5
+     - 43.8
+     - 35 to 60
+     - 33.9
+     - 50.3
+     - 25 to 75
+   * - TopMetal1
+     - 44.6
+     - 25 to 70
+     - 36.5
+     - 52.2
+     - none
+   * - TopMetal2
+     - 41.0
+     - 25 to 70
+     - 35.9
+     - 47.3
+     - none
+
+Sign-off's drc check was run on this GDS and DEF, with the kit's extra rules
+left out as for a release of this size (24 minutes on three cores). The GDS
+holds every cell, wire and via of the database, the 591 rules of the kit's main
+deck find nothing, and every global density is met, Metal2 by only 0.2 point.
+The density deck's figures equal the estimate above. It fails on eleven
+windows, all at the west and east edges, where the PHYs stand:
+
+.. list-table:: failing density windows, lowest first
+   :header-rows: 1
+
+   * - rule
+     - windows
+     - lowest
+   * - M2Fil.h (Metal2 25% or more)
+     - 9
+     - 14.2% at x 1,664 to 2,464 um, y 800 to 1,600 um
+   * - M1Fil.h (Metal1 25% or more)
+     - 2
+     - 23.0% at the same place
+
+The PHY LEFs give Metal1 and Metal2 only as obstructions, so nearly a third of
+such a window (250 by 800 um) holds no Metal1 or Metal2 in this GDS, and the
+routing in the core beside them leaves little room for Metal2 fill. For the
+lowest windows to reach 25%, a PHY's own layout must bring about 7% Metal1 and
+34% Metal2 over its area, or the logic beside it must carry more Metal2. These
+windows can therefore be judged only once the PHY layouts are merged.
+
+Not checked, or open:
+
+* Only the GDS of the routed DEF written at 12:29 UTC was checked. Each new
+  routed DEF needs a new ``make gds`` and a new check.
+* LVS of the GDS was not run, nor the kit's antenna deck on it.
+* The kit's extra rules were not run.
+* The bond pads are not placed. The bond pad band (50 to 120 um from the die
+  edge) holds fill, which must be cleared where the bond pads go.
+* Fill inside the kit's pad cells is checked only for spacing to their metal,
+  since sign-off does not look inside the kit's pads; they carry no nofill
+  marker that forbids it.
