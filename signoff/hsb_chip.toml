@@ -119,15 +119,9 @@ modes = ["capture", "shift"]
 reason = "in test mode rst_n clears every register directly and the reset synchronizers are bypassed"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_rx_phy.rx_locked"]
-to = ["u_core.u_clock_reset.u_sync_rx_request.*"]
-reason = "loss of lock clears the receive-path request synchronizer, which releases it in the character domain"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_phy/rx_locked", "u_ser_phy/link_up"]
-reason = "asynchronous PHY status, taken through hsb_sync into the status register"
+from = ["u_rx_phy/rx_locked"]
+reason = "the RX PHY's lock status, launched in the character domain, taken through hsb_sync into the core's status register; link_up comes from the serializer on the core clock, so its path to the status register is timed as a same-clock path"
 
 [[crossing]]
 scheme = "synchroniser"
