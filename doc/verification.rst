@@ -1,6 +1,82 @@
 Stanstead-HSB verification
 ==========================
 
+The design is verified at three levels: unit testbenches for each unit, the
+chip testbench against the reference model, and checks of the netlists and
+layout that the flow produces. The sign-off command runs the chip testbench on
+the RTL and on the synthesized and final netlists, measures coverage and draws
+mutants; the project's own scripts below cover what it does not.
+
+Chip testbench
+--------------
+
+The testbench (tb/hsb_tb.sv) drives the RX PHY model with an HDMI source model
+(tb/hsb_hdmi_pkg.sv) through the PHY feed package, runs a SPI master, and checks
+every link packet against the reference model (tb/hsb_model_pkg.sv), which was
+written from the interface specification: CRC, header fields, payload pixels
+after conversion, sequence numbers and order, and for audio whole frames of
+consecutive source samples. Each run ends with BENCH PASS or BENCH FAIL and has
+a watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - workload
+     - 2560x1440p60 CVT-RB with 8-channel 192 kHz audio and tx_ready high;
+       prints mpixels_per_s over 9 line periods and latency_over_line_cycles
+   * - video_1080
+     - 1080p60 with two lanes and with one lane (CONTROL.single_lane)
+   * - formats
+     - RGB, YCbCr 4:4:4 and 4:2:2 (chroma ramps), by AVI InfoFrame and by
+       VIDEO_FORMAT, conversion settings written in mid-frame, InfoFrames with
+       a bad checksum or of other types
+   * - errors
+     - BCH-corrected and uncorrectable errors, odd and even lane skew with a
+       random lock phase, CTL 11 preambles, odd line widths
+   * - audio
+     - ACR at 44.1, 48 and 192 kHz with small N, rate changes, CTS drift,
+       audio_enable low, non-TERC4 characters in an island
+   * - limits
+     - tx_ready held low past a line, a line of more than 2,560 pixels, a
+       source too fast for one lane, stalls with 2,560-pixel lines through
+       every macro, receive-path reset with two lines waiting
+   * - spi
+     - reset values and write-read of every register, back-to-back reads,
+       a write followed at once by spi_cs_n high, unknown commands, cut frames,
+       an access in the first frame after reset
+   * - bist
+     - BIST started in mid-traffic, every signature against the model, traffic
+       and audio afterwards, a reset after BIST
+   * - resets, reset_sweep
+     - each reset alone and all together at their minimum lengths, an access in
+       the first cycle after each, the receive-path reset swept over a transfer
+   * - random (two seeds)
+     - a random mix of the above
+
+The workload run measured 227.29 Mpixel/s and a worst latency 65.6 core cycles
+inside one line period (sign-off bench check, commit "Register stages on the
+paths that cross the SRAM rows"). The sign-off's mutant check catches 26 of 30
+mutants and 18 of 20 control mutants; coverage is 98.8% of lines and 97.4% of
+branches. Mutants that survive and why: a BIST read-enable stuck high that only
+adds a write-through during BIST writes, a longer valid pulse of the ACR word
+crossing that repeats the same word, a synchronizer stage without reset that
+loads the reset value during the release, a packetizer flag that the next line
+start clears anyway, and the write-data enables of the per-bank copies, whose
+data is used only on a write that reloads them. One survivor is not equivalent
+but has no check that the specification supports: a video FIFO read in the first
+held cycle of a receive-path reset, which only moves LAST_LINE's line count
+after a reset in mid-frame.
+
+Unit testbenches in tests/unit (``make unit-tests``) check each unit against its
+own reference, with random stalls and, for the crossing FIFO, a random
+synchronizer delay and a receive-path reset in every cycle of a transfer.
+
+Not covered: three- and six-channel audio, 4:2:2 lines of odd length, a write
+and a hardware update of one register in the same cycle, and a BIST fail (no
+fault can be injected at chip level; the unit testbench covers it).
+
 Scan and reset simulations
 --------------------------
 

@@ -1,0 +1,105 @@
+First sign-off of the routed chip
+=================================
+
+The whole sign-off ran once on the routed layout of the clock-tree record's
+last run (build of 12:29 UTC, 25 December 2026: 65,910 synthesized cells, die
+2,464 um square, TopMetal1 straps at 75.6 um) with the GDS of ``make gds``. It
+was started from the working tree, not from a clean checkout, and the RTL
+register stages below were being written while it ran, so its ``rtl`` result
+compares an older layout with newer RTL and says nothing. It ended SIGNOFF FAIL
+with 22 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - what failed
+   * - lock, design, size, placement, bench, structure, grid, antenna, equiv,
+       crossings, corners, coverage, exceptions, clocks, constrained, gatesim,
+       macros, power, mutants, routing, lvs, goals
+     - pass
+     -
+   * - parasitics
+     - fail
+     - the ten HDMI and link nets join the PHY pins at the die edge with no wire
+   * - electrical
+     - fail
+     - 13 pins over the slew limit (a scan_in pad output at 1.36 ns, limit 1.2)
+   * - slack
+     - fail
+     - setup -1.585 ns in func and mbist (916 endpoints), hold -0.27 ns in
+       capture and shift on the SPI write handshake
+   * - sdc
+     - fail
+     - the SPI and scan pad budgets counted from the mean register arrival,
+       1.3 to 2.9 ns from the clock pad's edge that the check uses
+   * - ir
+     - fail
+     - 1.849% static drop on VDD at the workload's power (limit 1.6%)
+   * - drc
+     - fail
+     - M1Fil.h on 2 and M2Fil.h on 9 density windows over the PHY black boxes;
+       the kit's other rules found nothing
+   * - rtl
+     - fail
+     - layout older than the RTL (see above)
+   * - record
+     - error
+     - runs/signoff.csv has no row yet
+
+Lines from the report::
+
+   FAIL  slack   setup/func/slow_1p08V_125C: -1.5851 ns, u_line_buffer.u_reader.tag[3][3]
+                 to u_line_buffer.u_reader.bank_data[0]; 916 of 24756 endpoints miss
+   FAIL  ir      drop/VDD: 1.8491 % (at most 1.6), 22.2 mV at clkbuf_2_0_0 (1266.48, 1379.19)
+   FAIL  drc     rule/M2Fil.h: 9 of 'Min. Metal2 and Metal2:filler coverage ratio for any
+                 800.0 x 800.0 um2 chip area: 25.00' at (400.00, 800.00) ...
+   PASS  lvs     26 of 26 items passed
+   figures: bench_mpixels_per_s=227.29 die_area_um2=6.0713e+06 power_mw=174.47
+
+Fixes that followed
+-------------------
+
+* RTL: register stages on the one-cycle paths across the SRAM rows (lane
+  configuration inputs, registered read-mux selects, a request stage and
+  per-bank write-data and BIST registers in the line-buffer bank, per-bank
+  compare controls in the BIST checkers).
+* Constraints: the pad budgets count from the clock port; the PHY status pins
+  got clock-to-output arcs in their Liberty views, so their bounds match a path.
+* Power grid: TopMetal1 straps at 37.8 um.
+* Scan: the shift groups were balanced again on the new flip-flop counts.
+
+Second run, after the fixes
+---------------------------
+
+A run restricted to the layout, timing and logic checks (all but drc, lvs,
+bench, coverage, mutants and gatesim) then read the layout of 13:20 UTC with
+the register stages, the PHY arcs and the halved strap pitch, before the groups
+were balanced again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first run
+     - second run
+   * - setup, func (ns)
+     - -1.585, 916 endpoints
+     - -0.870, 203 endpoints
+   * - recovery, func (ns)
+     - met
+     - -0.358, 23 endpoints (core reset tree to the packetizer)
+   * - hold, capture and shift (ns)
+     - -0.273
+     - -0.079
+   * - pad budgets (sdc)
+     - 8 items fail
+     - see the table in the README
+   * - slew (electrical)
+     - 13 pins
+     - 38 pins, tie nets to the reset pins of the SRAM wrappers' output
+       registers at up to 3.13 ns
+
+Not run on the final layout: drc, lvs and the extra rules of the DRC deck, which
+take about an hour together; their results above are from the first run.
