@@ -299,6 +299,82 @@ Budgets
      - latency_over_line_cycles at most 21
      - testbench workload run
 
+Size
+----
+
+Cells and flip-flops per unit from synthesis at the slow corner, against the
+estimates of the plan. The first column of figures is the first full synthesis
+(65,915 cells); the second is the synthesis after the register stages that
+routing called for (build of 13:20 UTC, 25 December 2026).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimate (cells)
+     - first synthesis (cells)
+     - current (cells)
+     - current flip-flops
+   * - decoder
+     - 14,000
+     - 7,509
+     - 7,513
+     - 1,602
+   * - video_cdc
+     - 2,000
+     - 3,179
+     - 3,125
+     - 895
+   * - pixel_lane 0 and 1
+     - 33,000 each
+     - 13,342 and 13,388
+     - 13,672 and 13,559
+     - 1,237 and 1,219
+   * - line_buffer
+     - 4,000
+     - 7,747
+     - 8,410
+     - 4,264
+   * - audio
+     - 5,000
+     - 5,083
+     - 5,053
+     - 1,273
+   * - packetizer
+     - 4,000
+     - 4,457
+     - 4,450
+     - 470
+   * - spi_slave and regs
+     - 3,000
+     - 3,271
+     - 3,280
+     - 705
+   * - mbist
+     - 4,000
+     - 6,367
+     - 6,592
+     - 1,005
+   * - clock_reset and top level
+     - 500
+     - 1,572
+     - 1,355
+     - 13
+   * - chip
+     - about 100,000
+     - 65,915
+     - 67,009
+     - 12,683
+
+The pixel lanes come out at 40% of the estimate, because a lane needs only the
+nine multipliers of the conversion and four of the chroma filter with their
+pipeline, and the decoder at half of it. With ``LANES`` = 2 the chip has 67,000
+cells; one lane would give 53,000, further from the planned 100,000, and could
+not carry 1440p60, so ``LANES`` stays 2. The cell area after synthesis is
+1.15 mm2, below the 1.86 mm2 at which the die limit would bind. The line buffer
+holds a third of the flip-flops, mostly the falling-edge input registers and the
+output registers of its 15 SRAM wrappers.
+
 Verification
 ------------
 
