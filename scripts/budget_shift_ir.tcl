@@ -75,14 +75,19 @@ run_checks "shift ir" {
     # shift; the logic behind them is propagated by the tool. Densities are
     # given per ns, because -activity counts against the fastest clock
     # (clk_test) whatever -clock names.
-    set_power_activity -input -activity 0.0
+    # generated clocks read period 0 until sta derives them, and shift.sdc no
+    # longer runs timing; -activity would divide by that smallest period
+    sta::update_generated_clks
+    set_power_activity -input -density 0.0
     set registers 0
     foreach group {0 1 2 3} {
         set clock [get_clocks clk_shift$group]
         set members [all_registers -clock $clock]
         if {![llength $members]} { error "no register on clk_shift$group" }
         incr registers [llength $members]
-        set shift_density [expr {0.5 / [get_property $clock period]}]
+        set period [get_property $clock period]
+        if {![string is double -strict $period] || $period <= 0} { error "clk_shift$group has period '$period'" }
+        set shift_density [expr {0.5 / $period}]
         set_power_activity -pins [get_pins -of_objects $members -filter "direction == output"] \
             -density $shift_density -duty 0.5
     }
