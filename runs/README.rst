@@ -86,6 +86,24 @@ counts it.
      - 0
      - 68.3% (61.6% placed)
 
+   * - register stages across the SRAM rows, PHY status arcs, TopMetal1 at
+       37.8 um (Sign-off)
+     - detailed route, GDS
+     - -0.430 routed, extracted; sign-off -0.870
+     - -11.94; sign-off -46.0
+     - +0.090; sign-off -0.079 in the test modes
+     - not recorded
+     - 0
+     - not measured
+   * - shift groups balanced again, final layout (Sign-off)
+     - detailed route, GDS
+     - -1.260 routed, extracted
+     - -96.23
+     - +0.120
+     - not recorded
+     - 0
+     - 62.9% placed
+
 Records
 -------
 
@@ -96,6 +114,8 @@ Records
   of the subtrees.
 * Detailed routing: the supply shorts at the PHYs, the routed timing and its
   repair.
+* Sign-off: the first whole sign-off of the routed chip and the restricted run
+  after the RTL, constraint and grid fixes.
 
 The pictures ``placement.png`` and ``route.png`` were drawn from the placed and
 the routed DEF of the last run by ``make image`` and ``make route``.

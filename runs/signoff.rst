@@ -103,3 +103,41 @@ were balanced again.
 
 Not run on the final layout: drc, lvs and the extra rules of the DRC deck, which
 take about an hour together; their results above are from the first run.
+
+Third run, final layout
+-----------------------
+
+The shift groups were then balanced again, which rebuilt the chip from
+synthesis (layout of 14:05 UTC, this checkout's RTL and flow). The same
+restricted run read it, with drc, lvs, rtl, bench, coverage, mutants and gatesim
+left out. crossings, sdc, clocks, constrained, exceptions, power, grid and
+routing passed; the rest are in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout of 13:20
+     - final layout
+   * - setup, func (ns)
+     - -0.870, 203 endpoints
+     - -1.622, 600 endpoints
+   * - recovery, func (ns)
+     - -0.358
+     - -0.629, 66 endpoints
+   * - hold, capture and shift (ns)
+     - -0.079
+     - -0.176, scan_in[7] to a scan input of lane 0
+   * - static drop on VDD, workload
+     - 1.84%
+     - 1.68%
+   * - slew (electrical)
+     - 38 pins
+     - 17 pins, worst 2.80 ns (limit 2.51)
+
+The layouts differ in placement only; the spread of routed setup between two
+placements of the same floorplan (0.87 against 1.62 ns) shows how far the long
+wires round the SRAM rows decide it. The own checks on the final layout pass
+for clock latency and skew, chains, groups and hold buffers, and fail for the
+shift IR drop (5.14% on VDD) and for one TopMetal2 strap 4.28 um from the core
+ring.
