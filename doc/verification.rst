@@ -667,3 +667,14 @@ Limits
   and the package are not in the IR analysis, only the on-chip grid from the
   pads' block pins inward, and the drop is read at the cell supply pins.
   Dynamic drop is not measured.
+
+Timing exceptions inside one clock
+----------------------------------
+
+In capture and shift mode the PHYs' rx_clk and tx_clk are test clocks, so the
+hold false paths through rx_locked and link_up (constraints of those modes)
+lie inside clk_test. They rest on the test conditions of the interface
+specification: on a tester the RX PHY is not locked and the serializer link is
+idle, so both pins are static through a test. The scan simulations hold them so;
+no proof or assertion covers a pin that changes during a test, and the sign-off
+reports these exceptions as in need of one.
