@@ -9,6 +9,7 @@
     "rtl/hsb_clock_gate.sv",
     "rtl/hsb_clock_mux.sv",
     "rtl/hsb_reset_mux.sv",
+    "rtl/hsb_reset_stage.sv",
     "rtl/hsb_sram_256x48.sv",
     "rtl/hsb_sram_256x32.sv",
     "rtl/hsb_scan_out.sv",

@@ -202,7 +202,11 @@ Resets
 ------
 
 rst_n is asserted asynchronously and released through a synchronizer in the core
-and character domains. The receive path (decoder and FIFO write sides) is also
+and character domains. In the core domain the release then passes one more
+register beside each unit (hsb_reset_stage), which drives only that unit's
+registers, so that the release reaches every register within one cycle. Every
+core unit therefore leaves reset in the same cycle, three core cycles after
+rst_n rises. The receive path (decoder and FIFO write sides) is also
 reset while the RX PHY reports no lock, while CONTROL.rx_reset is set, and during
 a BIST run. The FIFO pointers are never cleared by the receive-path reset. Its
 request stops the writes and crosses to the core, which holds the FIFO empty by

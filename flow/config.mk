@@ -57,7 +57,8 @@ export ROOT_BOX_HEIGHT = 60
 export MARCH_DENSITY = 0.70
 
 # scan
-export SCAN_KEEP = u_core.u_clock_reset.stagger* u_core.u_clock_reset.u_sync_*
+export SCAN_KEEP = u_core.u_clock_reset.stagger* u_core.u_clock_reset.u_sync_* \
+    u_core.u_reset_* u_core.dual.u_reset_*
 export SCAN_CHAINS = 8
 export SCAN_BALANCE = 0.02
 export LOCKUP_CELL = sg13g2_dllrq_1
