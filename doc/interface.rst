@@ -524,7 +524,9 @@ Resets
      - the SPI shift and frame logic, but not a write already taken
      - one SCLK period (40 ns)
 
-The chip reset is released through a synchronizer in each clock domain. The
+The chip reset is released through a synchronizer in each clock domain, and in
+the core domain through one more register beside each unit, so that the core
+units leave reset together, three core cycles after rst_n rises. The
 receive path's reset is released only after the core side has acknowledged it,
 so it always lasts at least three core cycles and three character cycles. While
 the receive path is in reset, the core drops the line in progress, stops filling

@@ -19,6 +19,11 @@ Conventions
   high, and a raised valid holds its data until the transfer.
 * ``cfg_*`` signals come from the register file in the core domain and are
   static while they are used. ``st_*`` signals go to the register file.
+  The lanes, the line buffer and audio register their configuration inputs,
+  single_lane among them, once where they enter the unit, so that the wire
+  from the register file has a cycle of its own. A change therefore reaches
+  them one cycle later, and CONTROL.single_lane and CONTROL.audio_enable are
+  static while traffic runs, as the other settings are.
 * Pulses crossing a clock domain use ``hsb_cdc_pulse``, held words
   ``hsb_cdc_word``, single bits ``hsb_sync``. No unit instantiates a kit cell
   directly: SRAMs, clock gates, clock muxes and synchronizers only through
@@ -44,6 +49,10 @@ Wrappers (rtl/)
      - src_clk, src_rst_n, src_valid, src_data[W-1:0], src_busy, dst_clk,
        dst_rst_n, dst_valid, dst_data[W-1:0]
      - four-phase handshake of a held word; src_valid is ignored while src_busy
+   * - hsb_reset_stage
+     - clk, rst_n, test_rst_n, test_mode, stage_rst_n
+     - one release register (hsb_sync, STAGES=1) and hsb_reset_mux; test_mode
+       gives test_rst_n
    * - hsb_clock_gate
      - clk, enable, test_enable, gclk
      - sg13g2_slgcp_1; test_enable passes the clock
@@ -120,6 +129,16 @@ The two lanes run in lockstep: both take every pair that video_cdc offers, and
 video_cdc's rd_ready is lane 0's in_ready. After a last pair a lane holds
 in_ready low for two cycles while its filter window flushes.
 
+A lane's conversion registers the three operands once more on the back
+subtree's clock, next to the multipliers, before the product stage. A lane gives
+the pixels of a pair 10 cycles after it takes the pair.
+
+The line buffer registers the lane outputs at its input and forms a pair in the
+next cycle. The writer reports a finished line to the slot queue from registers,
+one cycle after the line's last pair. With the link idle, the header of a line
+packet leaves the packetizer 16 cycles after the line's last pixel leaves the
+lanes (line buffer unit testbench, seeds 1 to 5).
+
 The crossing FIFOs (``hsb_async_fifo``) keep their pointers through a
 receive-path reset. The write side blocks writes on the request, waits until the
 read side has caught up with the frozen write pointer and has acknowledged, and
@@ -151,18 +170,56 @@ Control
      - root clock muxes for every subtree, four shift-group gates with the
        stagger counter, reset synchronizers and the receive-path reset
 
+A register read reaches regs as the address from hsb_cdc_word. regs registers a
+one-hot decode of the address in the next cycle, selects within the status,
+configuration and BIST groups in the cycle after, and ORs the groups into
+reg_read_data in the third. reg_read_data is then held until the next read.
+
+.. list-table:: SPI read timing at 25 MHz
+   :header-rows: 1
+
+   * - step after the address byte's last SCLK edge
+     - at most (ns)
+   * - read request into the first synchronizer stage (crossing bound and one
+       core period)
+     - 13.0
+   * - second stage, handshake output, decode, first and second mux level (five
+       core cycles)
+     - 32.6
+   * - reg_read_data to read_shift (bound of one SCLK period)
+     - 40.0
+   * - total
+     - 85.6
+   * - dummy byte's last edge loads read_shift (eight SCLK periods)
+     - 320.0
+
+The margin is 234 ns, 5.9 SCLK periods or 36 core cycles. Clock insertion
+delays and the setup time of read_shift, a few nanoseconds together, are left
+out.
+
 BIST entry and exit (mbist): on start, raise rx_hold and pkt_hold; wait until
 both FIFOs are held, the packetizer is idle and the line buffer reports lb_idle;
 raise mem_block and bist_active and pulse the audio flush; hold every enable low
 for one cycle; raise bist_en with bist_men low for one cycle; run the March
-elements; drop bist_men for one cycle, drop bist_en, wait one more cycle; pulse
+elements; drop bist_men for one cycle, drop bist_en, wait two more cycles; pulse
 slots_clear; drop mem_block, bist_active, pkt_hold and rx_hold.
 
 The line buffer registers the BIST bus once more in each bank, on the bank's
 clock, so a line macro returns its BIST read data three cycles after the request
 leaves the mbist registers and an audio macro two. mbist compares each macro at
-its own latency. The same bank stage delays every functional line buffer request
-by one cycle.
+its own latency. The bank's request registers delay every functional read by one
+cycle. A write comes out of the writer's decisions, so it is decoded to its macro
+in a second stage and reaches the macro one cycle after a read issued with it.
+The writer and the reader never use the same line slot, and a simulation
+assertion checks that no write and read select one macro in the same cycle.
+
+Each checker registers the result of its compare, the read address and the read
+word's share of the next signature, and updates the fail flag, the first failing
+address and the signature one cycle later. Because the signature register is
+linear, adding that share to the old signature shifted by one word gives the
+same signature as shifting the word in directly. The second cycle of the wait
+after bist_en drops lets the last read of a line macro reach its results in the
+cycle in which done rises.
 
 Clock subtrees
 --------------

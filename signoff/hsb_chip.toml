@@ -158,7 +158,7 @@ reason = "FIFO words read only behind the synchronised write pointer"
 scheme = "other"
 from = ["u_core.u_regs.reg_read_data"]
 to = ["u_core.u_spi_slave.read_shift"]
-reason = "read data held by the core from two core cycles after the request until the next one, about 300 ns before the dummy byte's last SCLK edge loads it (interface specification, SPI protocol); the constraints bound the path to one SCLK period"
+reason = "read data held by the core from three core cycles after the request until the next one, about 270 ns before the dummy byte's last SCLK edge loads it (interface specification, SPI protocol); the constraints bound the path to one SCLK period"
 
 # scan: lockup latches stand where a chain changes clock subtree or group
 

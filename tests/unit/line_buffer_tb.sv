@@ -4,8 +4,9 @@ module line_buffer_tb;
 
   import link_reference_pkg::*;
 
-  // a pair reaches the status outputs two cycles after it is presented
-  localparam int STATUS_DELAY = 2;
+  // a pair reaches the status outputs three cycles after it is presented, and the pixel count of
+  // st_last_line one cycle later
+  localparam int STATUS_DELAY = 3;
   localparam int LONG_PAIR = 1280;
 
   class line_item;
@@ -115,7 +116,7 @@ module line_buffer_tb;
   bit     force_long = 1'b0;
   bit     after_truncation = 1'b0;
 
-  // pair presented in this cycle and the two before
+  // pair presented in this cycle and the ones before
   pair_event presented;
   pair_event history [STATUS_DELAY];
 
@@ -125,6 +126,7 @@ module line_buffer_tb;
   int       lines_in_frame = 0;
   int       frame_lines = 0;
   int       last_pixels = 0;
+  int       ending_pixels = -1;
   int       sent = 0;
   int       overruns = 0;
   int       longs = 0;
@@ -261,6 +263,10 @@ module line_buffer_tb;
       bit overrun_now;
       source = history[STATUS_DELAY - 1];
       overrun_now = 1'b0;
+      if (ending_pixels >= 0) begin
+        last_pixels = ending_pixels;
+        ending_pixels = -1;
+      end
       if (st_drop_overrun) begin
         overruns++;
         if (source == null || source.index != 0) begin
@@ -324,7 +330,7 @@ module line_buffer_tb;
           item.last_cycle = cycle - STATUS_DELAY;
           item.alone = expected.size() == 0 && ready_percent == 100 && !u_packetizer.tx_valid;
           expected.push_back(item);
-          last_pixels = item.pixel_count;
+          ending_pixels = item.pixel_count;
           writer_line = null;
         end
       end else if (st_drop_rate || st_drop_long || st_too_fast || (st_drop_overrun && !overrun_now)) begin

@@ -6,7 +6,7 @@ module pixel_lane_tb;
 
   localparam int FRAMES = 6000;
   // from the transfer of a last pair to its pixel at the two-lane outputs
-  localparam int LAST_PAIR_LATENCY = 9;
+  localparam int LAST_PAIR_LATENCY = 10;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;

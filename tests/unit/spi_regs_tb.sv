@@ -195,6 +195,20 @@ module spi_regs_tb;
     end
   end
 
+  // read timing
+  // reg_read_data must settle within six core cycles of the address byte's
+  // last edge: synchronizer, handshake output, decode, two mux levels
+  localparam real READ_SETTLE = 6 * 2 * CORE_HALF;
+
+  realtime address_edge = -1.0;
+
+  always @(reg_read_data) begin
+    if (core_rst_n && address_edge >= 0.0 && $realtime - address_edge > READ_SETTLE) begin
+      $error("reg_read_data changed %0.1f ns after the address byte's last edge", $realtime - address_edge);
+      errors++;
+    end
+  end
+
   // master, spi mode 0, msb first
   // spi_cs_n rises tail_ns after the last rising edge
   task automatic transfer(input int bits, input logic [127:0] mosi_word, output logic [127:0] miso_word,
@@ -207,6 +221,9 @@ module spi_regs_tb;
       #(SPI_HALF);
       miso_word[i] = spi_miso;
       spi_sclk = 1'b1;
+      if (i == bits - 16 && mosi_word[bits-1 -: 8] == READ) begin
+        address_edge = $realtime;
+      end
       if (i == 0 && tail_ns < SPI_HALF) begin
         #(tail_ns);
         spi_cs_n = 1'b1;
