@@ -36,11 +36,22 @@ proc read_corner_views {} {
 # gates driving 0.2 pF across the SRAM rows. The flow repairs to a tighter
 # slew of its own, which the constraints do not carry.
 proc layout_settings {} {
-    set_wire_rc -signal -layer Metal3
-    set_wire_rc -clock -layer Metal4
+    source $::env(RC_FILE)
     set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
     set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
     set_max_transition $::env(REPAIR_SLEW) [current_design]
+}
+
+# The extracted load of long nets came out up to a third over the estimate,
+# so the repair keeps a margin below each pin's capacitance limit.
+# Case analysis holds the test controls constant in the functional
+# constraints, and repair leaves constant nets alone; they still switch in
+# test, and the sign-off limits their slew in every mode.
+proc repair_design_all_modes {} {
+    set ports [get_ports {test_mode scan_en scan_in[*]}]
+    unset_case_analysis $ports
+    repair_design -cap_margin $::env(REPAIR_CAP_MARGIN)
+    set_case_analysis 0 $ports
 }
 
 proc connect_supplies {} {

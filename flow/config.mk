@@ -36,6 +36,10 @@ export FAST_LIB_FILES = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     phy/hsb_ser_phy_fast_1p32V_m40C.lib
 export FUNC_SDC = constraints/func.sdc
 
+# wire parasitics for placement and global routing: the platform's layer
+# values, which are fitted to the extraction rules
+export RC_FILE = $(PLATFORM)/setRC.tcl
+
 # floorplan
 export UTILIZATION = 0.66
 export GROWTH = 0.10
@@ -67,7 +71,8 @@ export LOCKUP_CELL = sg13g2_dllrq_1
 export PLACE_DENSITY = 0.70
 export PLACE_TIMING_DRIVEN = 1
 export SETUP_MARGIN = 0.3
-export REPAIR_SLEW = 0.75
+export REPAIR_SLEW = 1.2
+export REPAIR_CAP_MARGIN = 30
 export SIGNAL_LAYERS = Metal1-Metal5
 
 # clock tree and repair behind it
@@ -77,6 +82,7 @@ export CTS_MAX_SKEW = 0.3
 export CTS_PAD_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
 export CTS_PAD_STEP = 0.06
 export HOLD_MARGIN = 0.15
+export INPUT_HOLD_GUARD = 0.4
 
 # routing
 export ROUTE_LAYERS = Metal1-Metal5

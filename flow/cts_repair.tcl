@@ -10,7 +10,7 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # IHP's SRAMs needed a hold margin

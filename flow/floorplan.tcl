@@ -191,7 +191,10 @@ foreach side {north south west east} {
 }
 
 # Ports on the outer pins of their pads and PHYs, on a layer that both the pin
-# and the signal routing have: Metal5 at a pad, Metal3 at a PHY.
+# and the signal routing have: Metal5 at a pad, Metal3 at a PHY. A PHY's
+# analog pin is its own bond pad, so its port stands 4 um beside the pin and
+# the route stage joins the two with a short wire, which the extractor sees.
+set analog_offset [expr {4 * $dbu}]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     foreach iterm [$net getITerms] {
@@ -200,8 +203,9 @@ foreach bterm [$block getBTerms] {
         if {[$master isCore]} continue
         set layer [$tech findLayer [expr {[$master isBlock] ? "Metal3" : "Metal5"}]]
         set box [$iterm getBBox]
+        set shift [expr {[[$iterm getMTerm] getSigType] eq "ANALOG" ? $analog_offset : 0}]
         set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        odb::dbBox_create $pin $layer [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]
         $pin setPlacementStatus FIRM
         break
     }

@@ -20,8 +20,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     [$bterm getNet] setDoNotTouch 1
 }
+# Every flip-flop has a reset pin, so one without a reset holds it high from
+# a tie cell. Tie nets are constant and repair leaves their slew alone, so
+# each load gets a tie cell beside it.
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes
 
 # setup only: hold waits for the clock tree
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

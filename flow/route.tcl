@@ -21,7 +21,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing groute
 
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
@@ -47,6 +47,25 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $::env(ROUT
 
 foreach net $port_nets {
     $net clearSpecial
+}
+
+# analog ports: a Metal3 wire from the port to its PHY pin beside it
+foreach net $port_nets {
+    set bterm [lindex [$net getBTerms] 0]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq "" || [[$iterm getMTerm] getSigType] ne "ANALOG"} continue
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set term_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [$pin_box getTechLayer] ROUTED
+    $encoder addPoint $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $encoder addBTerm $bterm
+    $encoder addPoint $x [expr {([$term_box yMin] + [$term_box yMax]) / 2}]
+    $encoder addITerm $iterm
+    $encoder end
 }
 write_stage 7_route
 
