@@ -34,6 +34,9 @@ NOFILL = 23
 PR_BOUNDARY = (189, 0)
 SEAL_SPACE = 5.0
 BOX_SPACE = 2.0
+# Metal1 and Metal2 squares inside the black boxes: side and pitch, um (48%),
+# and their distance from the box edge
+BOX_FILL, BOX_FILL_EDGE, BOX_FILL_LAYERS = (2.0, 2.9), 3.0, (8, 10)
 TILE = 250.0
 
 DENSITY = {
@@ -81,6 +84,43 @@ def merge_libraries(layout, top, paths, black_boxes):
         if name not in masters:
             sys.exit(f"black box {name} is not placed")
     return placed
+
+
+def macro_sizes(lefs):
+    """Width and height, um, of each MACRO in the LEF files."""
+    sizes, name = {}, None
+    for path in lefs:
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif words[:1] == ["SIZE"] and name:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def fill_black_boxes(layout, black_boxes, sizes):
+    """Metal1 and Metal2 fill inside each black box's own cell.
+
+    A PHY's layout fills its area at integration; until then the stand-in
+    cell carries fill at the density that the kit asks of every window, so
+    that windows across the box read as they will. The PHY's layout replaces
+    the cell by name, fill and all.
+    """
+    for name in black_boxes:
+        if name not in sizes:
+            sys.exit(f"black box {name} has no LEF size")
+        cell = layout.cell(name)
+        width, height = sizes[name]
+        frame = db.Region(db.DBox(BOX_FILL_EDGE, BOX_FILL_EDGE, width - BOX_FILL_EDGE, height - BOX_FILL_EDGE).to_itype(layout.dbu))
+        side, pitch = BOX_FILL
+        tile = layout.create_cell(f"{name}_fill")
+        for number in BOX_FILL_LAYERS:
+            tile.shapes(layout.layer(number, FILLER)).insert(db.DBox(0, 0, side, side).to_itype(layout.dbu))
+        step = round(pitch / layout.dbu)
+        cell.fill_region(frame, tile.cell_index(), db.Box(0, 0, step, step), db.Point(0, 0))
+        log(f"{name}: {sum(1 for _ in cell.each_inst())} fill squares on Metal1 and Metal2")
 
 
 def add_seal_ring(layout, top, path):
@@ -181,6 +221,7 @@ def main_gds(args):
     log(f"read {args.def_file}: die {die.to_dtype(dbu)}, {top.child_instances()} instances")
 
     placed = merge_libraries(layout, top, args.gds, args.black_box)
+    fill_black_boxes(layout, args.black_box, macro_sizes(args.lef))
 
     # masters by kind
     cells, pads, macros, boxes = set(), set(), set(), set()
