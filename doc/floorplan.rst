@@ -215,9 +215,21 @@ Power grid
 Metal1 rails run along the rows. TopMetal1 straps (4 um, pitch 37.8 um) cross
 the core upright and TopMetal2 straps (5 um, pitch 75.6 um) across it, both
 running into the core ring, which is 8 um wide on both layers with 5 um between
-VDD and VSS. TopMetal2 lines wider than 5 um keep 5 um from a neighbour that
-runs beside them for more than 50 um (TM2.bR), so the straps stay at 5 um. The
-ring connects to the supply pads. Each SRAM's VDD!, VDDARRAY! and VSS! pins run
+VDD and VSS and 2 um between the core and the ring. With 3 um the east side
+came too near the pads and the grid generator cut the VDD ring there. TopMetal2
+lines wider than 5 um keep 5 um from a neighbour that runs beside them for more
+than 50 um (TM2.bR), so the straps stay at 5 um, and their pattern is centred
+in the core's height so that the outermost straps keep clear of the ring.
+
+Each supply pad is joined to its own ring side across the middle 65 um of the
+pad. A VDD pad's TopMetal2 pin runs straight into the VDD ring, which is the
+outer one. A VSS pad has its core-side rail on TopMetal1 only, so its joint
+crosses the VDD ring on TopMetal1 under a TopMetal2 side of the ring, or on
+TopMetal2 over a TopMetal1 side, with TopVia2 arrays at both ends. A joint
+keeps 5 um from the other net's straps and is split into fingers between them.
+The ring generator's own pad connections were straps of 3 to 13 um on the west
+and east sides only, which the north and south pads reached through the pad
+ring's rails, and most of the functional drop fell there. Each SRAM's VDD!, VDDARRAY! and VSS! pins run
 upright on Metal4; Metal5 straps (3 um, pitch 14 um) cross them and join the
 TopMetal1 straps above. Each PHY's TopMetal1 supply stripes are joined to the
 ring's upright side by TopMetal2 straps drawn by the flow, since the grid

@@ -485,7 +485,9 @@ layout they extract them with the platform's extraction rules.
        the shift constraints. The group clocks toggle as their definitions
        give, a quarter of test_clk. Every register of a group and the scan
        inputs change with probability 0.5 per shift, and the logic behind them
-       takes the activity that the tool propagates. Other inputs are quiet.
+       takes the activity that the tool propagates, capped at one transition
+       per period of each group (and of the scan inputs) in its fan-in. Other
+       inputs are quiet.
        OpenROAD's PDN analysis then solves VDD and VSS. Its sources are the
        net's block pins, which the flow draws on the bond edge of every
        supply pad, and the script checks that each sg13g2_IOPadVdd and
@@ -502,7 +504,12 @@ the fastest clock (clk_test) whatever ``-clock`` names, so the shift activity
 is given as a density per nanosecond (0.5 per 80 ns). The PDN analysis is a
 linear solve fed by the cell currents at nominal supply, so the drop at 1.25
 times the power is the drop at the estimate times 1.25, and the script scales
-the result in place of the power.
+the result in place of the power. The tool's density propagation adds the
+densities of an XOR gate's inputs, so the CRC and BCH trees of the packetizer
+reached about 30 transitions per ns, which no shift can cause. With zero delay
+a net changes at most once for each group clock edge that launches a register
+in its fan-in, and the cap keeps each net to that. Glitches are not counted,
+as in the sign-off's power figure.
 
 Results
 ~~~~~~~

@@ -15,13 +15,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # (PDN-0179), so Metal5 carries supply over the SRAMs only. TopMetal2 straps
 # stay at 5 um, below the width at which TM2.bR asks for 5 um of space.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 5.0 -core_offsets 3.0 \
-    -connect_to_pads
+# With 3 um between core and ring, the east side came out 1.16 um from the
+# pads and the grid generator cut the VDD ring there, leaving its north-east
+# corner open. At 2 um every side is whole.
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 5.0 -core_offsets 2.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # TopMetal1 every 37.8 um: at 75.6 um the Metal1 rails between straps dropped
 # 1.85% of VDD at the workload's power and 5.7% at 1.25 x shift power
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 37.8 -offset 18.9 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 18.9 -extend_to_core_ring
+
+# The TopMetal2 straps are centred in the core height, so that the outermost
+# keep as far from the ring as the pitch allows. The ring is wider than 5 um,
+# so a strap closer than 5 um to it breaks TM2.bR.
+set core [$block getCoreArea]
+set core_height [expr {[$core dy] / double($dbu)}]
+set strap_pitch 75.6
+set strap_step [expr {$strap_pitch / 2}]
+set strap_count [expr {int(floor($core_height / $strap_step))}]
+set strap_offset [expr {round(($core_height - ($strap_count - 1) * $strap_step) / 2 * 100) / 100.0}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch $strap_pitch -offset $strap_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -57,13 +69,13 @@ proc via_array {swire via x y} {
 set tm1 [$tech findLayer TopMetal1]
 set tm2 [$tech findLayer TopMetal2]
 set top_via [$tech findVia TopVia2EWNS]
-set core [$block getCoreArea]
-set pitch [expr {round(75.6 * $dbu)}]
+set pitch [expr {round($strap_pitch * $dbu)}]
 set half_width [expr {round(2.5 * $dbu)}]
+set phy_start [expr {round(($strap_offset - $strap_step / 2) * $dbu)}]
 foreach {name side} {u_rx_phy west u_ser_phy east} {
     set phy [$block findInst $name]
     set box [$phy getBBox]
-    foreach {net_name shift} {VDD 0 VSS 37800} {
+    foreach {net_name shift} [list VDD 0 VSS [expr {$pitch / 2}]] {
         set net [$block findNet $net_name]
         set stripe [[$phy findITerm $net_name] getBBox]
         set stripe_x [expr {([$stripe xMin] + [$stripe xMax]) / 2}]
@@ -77,13 +89,207 @@ foreach {name side} {u_rx_phy west u_ser_phy east} {
         }
         if {$ring_x eq ""} { error "$name: no ring side for $net_name" }
         set swire [odb::dbSWire_create $net ROUTED]
-        for {set y [expr {[$core yMin] + $shift}]} {$y < [$box yMax] - 20000} {incr y $pitch} {
+        for {set y [expr {[$core yMin] + $phy_start + $shift}]} {$y < [$box yMax] - 20000} {incr y $pitch} {
             if {$y < [$box yMin] + 20000} continue
             odb::dbSBox_create $swire $tm2 [expr {min($stripe_x, $ring_x) - 4000}] [expr {$y - $half_width}] \
                 [expr {max($stripe_x, $ring_x) + 4000}] [expr {$y + $half_width}] STRIPE
             via_array $swire $top_via $stripe_x $y
             via_array $swire $top_via $ring_x $y
         }
+    }
+}
+
+# pad joints
+# Each supply pad is joined straight to its own ring. The ring generator's
+# pad connections were a few narrow straps on the west and east sides only,
+# which the north and south pads reached round the corners over the pad
+# ring's rails, and most of the functional drop fell there. A joint spans
+# the middle 65 um of its pad. A VDD pad joins the outer ring on TopMetal2
+# from its own TopMetal2 pin. A VSS pad has its core-side rail on TopMetal1
+# only, so its joint crosses the VDD ring on TopMetal1 under a TopMetal2 side
+# of the ring, or on TopMetal2 over a TopMetal1 side. A joint keeps 5 um from
+# the other net's shapes on its layer (TM2.bR for the wide parts), so it is
+# cut into fingers there.
+proc pad_frame {inst} {
+    set box [$inst getBBox]
+    set die [$::block getDieArea]
+    set distances [list [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}] \
+        [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}]]
+    set side [lindex {south north west east} [lsearch $distances [tcl::mathfunc::min {*}$distances]]]
+    return [list $side $box]
+}
+
+# box from spans along the pad's edge and in depth from its bond edge (um)
+proc pad_box {frame along0 along1 depth0 depth1} {
+    lassign $frame side box
+    foreach name {along0 along1 depth0 depth1} { set $name [expr {round([set $name] * $::dbu)}] }
+    switch $side {
+        south { return [list [expr {[$box xMin] + $along0}] [expr {[$box yMin] + $depth0}] [expr {[$box xMin] + $along1}] [expr {[$box yMin] + $depth1}]] }
+        north { return [list [expr {[$box xMin] + $along0}] [expr {[$box yMax] - $depth1}] [expr {[$box xMin] + $along1}] [expr {[$box yMax] - $depth0}]] }
+        west { return [list [expr {[$box xMin] + $depth0}] [expr {[$box yMin] + $along0}] [expr {[$box xMin] + $depth1}] [expr {[$box yMin] + $along1}]] }
+        east { return [list [expr {[$box xMax] - $depth1}] [expr {[$box yMin] + $along0}] [expr {[$box xMax] - $depth0}] [expr {[$box yMin] + $along1}]] }
+    }
+}
+
+# the ring side of a net that runs along the pad, as a depth span (um)
+proc ring_depth {frame net_name} {
+    lassign $frame side box
+    set best ""
+    foreach swire [[$::block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [$shape getWireShapeType] ne "RING"} continue
+            set along_x [expr {$side in {south north}}]
+            if {$along_x != ([$shape getDX] > [$shape getDY])} continue
+            switch $side {
+                south { set span [list [expr {[$shape yMin] - [$box yMin]}] [expr {[$shape yMax] - [$box yMin]}]] }
+                north { set span [list [expr {[$box yMax] - [$shape yMax]}] [expr {[$box yMax] - [$shape yMin]}]] }
+                west { set span [list [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape xMax] - [$box xMin]}]] }
+                east { set span [list [expr {[$box xMax] - [$shape xMax]}] [expr {[$box xMax] - [$shape xMin]}]] }
+            }
+            if {[lindex $span 0] < 0} continue
+            if {$best eq "" || [lindex $span 0] < [lindex $best 0]} {
+                set best [list {*}$span [[$shape getTechLayer] getName]]
+            }
+        }
+    }
+    if {$best eq ""} { error "no $net_name ring beside a pad on the $side side" }
+    lassign $best depth0 depth1 layer
+    return [list [expr {$depth0 / double($::dbu)}] [expr {$depth1 / double($::dbu)}] $layer]
+}
+
+# parts of a box on a layer that keep the space from every shape of another net
+proc fingers {frame box layer other space} {
+    lassign $box x0 y0 x1 y1
+    set along_x [expr {[lindex $frame 0] in {south north}}]
+    set space [expr {round($space * $::dbu)}]
+    set cuts {}
+    foreach swire [[$::block findNet $other] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} continue
+            if {[$shape xMax] + $space <= $x0 || [$shape xMin] - $space >= $x1
+                || [$shape yMax] + $space <= $y0 || [$shape yMin] - $space >= $y1} continue
+            if {$along_x} {
+                lappend cuts [list [expr {[$shape xMin] - $space}] [expr {[$shape xMax] + $space}]]
+            } else {
+                lappend cuts [list [expr {[$shape yMin] - $space}] [expr {[$shape yMax] + $space}]]
+            }
+        }
+    }
+    set start [expr {$along_x ? $x0 : $y0}]
+    set end [expr {$along_x ? $x1 : $y1}]
+    set parts {}
+    foreach cut [concat [lsort -integer -index 0 $cuts] [list [list $end $end]]] {
+        lassign $cut from to
+        if {$from - $start >= 6 * $::dbu} {
+            lappend parts [expr {$along_x ? [list $start $y0 $from $y1] : [list $x0 $start $x1 $from]}]
+        }
+        set start [expr {max($start, $to)}]
+    }
+    return $parts
+}
+
+# A part that ends short of a shape of its own net on the same layer, closer
+# than the layer's spacing, is stretched to meet it (a notch breaks the
+# spacing rule as a gap to another net does).
+proc close_gaps {frame part layer net_name} {
+    lassign $part x0 y0 x1 y1
+    set along_x [expr {[lindex $frame 0] in {south north}}]
+    set reach [expr {round(2.0 * $::dbu)}]
+    foreach swire [[$::block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} continue
+            if {$along_x} {
+                if {[$shape yMax] <= $y0 || [$shape yMin] >= $y1} continue
+                if {[$shape xMin] > $x1 && [$shape xMin] - $x1 < $reach} { set x1 [$shape xMin] }
+                if {[$shape xMax] < $x0 && $x0 - [$shape xMax] < $reach} { set x0 [$shape xMax] }
+            } else {
+                if {[$shape xMax] <= $x0 || [$shape xMin] >= $x1} continue
+                if {[$shape yMin] > $y1 && [$shape yMin] - $y1 < $reach} { set y1 [$shape yMin] }
+                if {[$shape yMax] < $y0 && $y0 - [$shape yMax] < $reach} { set y0 [$shape yMax] }
+            }
+        }
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# TopVia2 cuts that the grid generator placed, in 10 um bins, since a joint
+# often lands where a strap already meets the ring
+set grid_cuts {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} continue
+            foreach part [$shape getViaBoxes] {
+                if {[[$part getTechLayer] getName] ne "TopVia2"} continue
+                set bin [list [expr {[$part xMin] / 10000}] [expr {[$part yMin] / 10000}]]
+                dict lappend grid_cuts $bin [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+            }
+        }
+    }
+}
+
+proc clear_of_cuts {x y} {
+    set space 1600
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set bin [list [expr {$x / 10000 + $dx}] [expr {$y / 10000 + $dy}]]
+            if {![dict exists $::grid_cuts $bin]} continue
+            foreach cut [dict get $::grid_cuts $bin] {
+                lassign $cut x0 y0 x1 y1
+                if {$x + $space > $x0 && $x - $space < $x1 && $y + $space > $y0 && $y - $space < $y1} { return 0 }
+            }
+        }
+    }
+    return 1
+}
+
+# TopVia2 cuts on a 2 um pitch over the overlap of two boxes, clear of the
+# grid generator's cuts
+proc via_field {swire box other} {
+    set x0 [expr {max([lindex $box 0], [lindex $other 0]) + 1000}]
+    set y0 [expr {max([lindex $box 1], [lindex $other 1]) + 1000}]
+    set x1 [expr {min([lindex $box 2], [lindex $other 2]) - 1000}]
+    set y1 [expr {min([lindex $box 3], [lindex $other 3]) - 1000}]
+    for {set x $x0} {$x <= $x1} {incr x 2000} {
+        for {set y $y0} {$y <= $y1} {incr y 2000} {
+            if {[clear_of_cuts $x $y]} { odb::dbSBox_create $swire $::top_via $x $y STRIPE }
+        }
+    }
+}
+
+foreach {net_name other master} {VDD VSS sg13g2_IOPadVdd VSS VDD sg13g2_IOPadVss} {
+    set net [$block findNet $net_name]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set frame [pad_frame $inst]
+        lassign [ring_depth $frame $net_name] ring0 ring1 ring_layer
+        set ring [pad_box $frame 7.5 72.5 $ring0 $ring1]
+        set swire [odb::dbSWire_create $net ROUTED]
+        if {$net_name eq "VDD"} {
+            # from the pad's TopMetal2 pin (141.5 to 156.5 um deep)
+            foreach part [fingers $frame [pad_box $frame 7.5 72.5 141.5 $ring1] TopMetal2 $other 5.0] {
+                set part [close_gaps $frame $part TopMetal2 $net_name]
+                odb::dbSBox_create $swire $tm2 {*}$part STRIPE
+                if {$ring_layer eq "TopMetal1"} { via_field $swire $part $ring }
+            }
+        } elseif {$ring_layer eq "TopMetal2"} {
+            # from the pad's TopMetal1 rail (160 to 178 um deep), under the VDD ring
+            foreach part [fingers $frame [pad_box $frame 7.5 72.5 160.0 $ring1] TopMetal1 $other 5.0] {
+                set part [close_gaps $frame $part TopMetal1 $net_name]
+                odb::dbSBox_create $swire $tm1 {*}$part STRIPE
+                via_field $swire $part $ring
+            }
+        } else {
+            # up from the pad's TopMetal1 rail, over the VDD ring, down to its own
+            set rail [pad_box $frame 7.5 72.5 160.0 178.0]
+            foreach part [fingers $frame [pad_box $frame 7.5 72.5 160.0 $ring1] TopMetal2 $other 5.0] {
+                set part [close_gaps $frame $part TopMetal2 $net_name]
+                odb::dbSBox_create $swire $tm2 {*}$part STRIPE
+                via_field $swire $part $rail
+                via_field $swire $part $ring
+            }
+        }
+        if {![llength [$swire getWires]]} { error "[$inst getName]: no room for a joint to the $net_name ring" }
     }
 }
 

@@ -93,10 +93,57 @@ run_checks "shift ir" {
     }
     set_power_activity -input_ports [get_ports scan_in*] -density $shift_density -duty 0.5
     puts [format "shift: %.3f transitions per ns at every register output and scan input" $shift_density]
+    report_power > $work/shift_power_uncapped.txt
+
+    # Density propagation adds the densities of an XOR gate's inputs, so the
+    # CRC and BCH trees reached about 30 transitions per ns, far beyond what
+    # their registers can cause. With zero delay, as the power figures count
+    # no glitch, a net changes at most once per edge of a group clock that
+    # launches a register in its fan-in. Each propagated density is therefore
+    # capped at one transition per period of every group, and of the scan
+    # inputs, that reaches the net.
+    set limits {}
+    foreach group {0 1 2 3 inputs} {
+        if {$group eq "inputs"} {
+            set starts [get_ports scan_in*]
+            set rate [expr {2 * $shift_density}]
+        } else {
+            set clock [get_clocks clk_shift$group]
+            set starts [get_pins -of_objects [all_registers -clock $clock] -filter "direction == output"]
+            set rate [expr {1.0 / [get_property $clock period]}]
+        }
+        set cells [get_fanout -from $starts -only_cells -trace_arcs timing]
+        foreach pin [get_pins -quiet -of_objects $cells -filter "direction == output"] {
+            dict set limits $pin [expr {[dict exists $limits $pin] ? [dict get $limits $pin] + $rate : $rate}]
+        }
+    }
+    if {![dict size $limits]} { error "no net in the fan-out of the shift registers" }
+    # The activity property reads per second, the limits per ns. Every
+    # setting makes the tool propagate afresh at the next reading, so all
+    # are read before any is set.
+    set caps {}
+    dict for {pin limit} $limits {
+        lassign [get_property $pin activity] density duty origin
+        if {![string is double -strict $density]} { error "no activity on [get_full_name $pin]" }
+        if {$origin eq "propagated" && $density > $limit * 1e9} { lappend caps $pin $limit $duty }
+    }
+    foreach {pin limit duty} $caps {
+        set_power_activity -pins $pin -density $limit -duty $duty
+    }
+    set capped [expr {[llength $caps] / 3}]
+    set over 0
+    dict for {pin limit} $limits {
+        lassign [get_property $pin activity] density duty origin
+        if {$density > $limit * 1e9 * 1.000001} { incr over }
+    }
+    if {$over} { error "$over nets still above one transition per group period after capping" }
+    puts [format "shift: %d of %d nets behind the shift registers capped at one transition per group period" \
+        $capped [dict size $limits]]
+    set uncapped [total_power $work/shift_power_uncapped.txt]
     report_power > $work/shift_power.txt
     set watts [total_power $work/shift_power.txt]
-    puts [format "shift power %.1f mW over %d registers at the typical corner; %.1f mW scaled by %.2f" \
-        [expr {$watts * 1e3}] $registers [expr {$watts * 1e3 * $power_scale}] $power_scale]
+    puts [format "shift power %.1f mW over %d registers at the typical corner (%.1f mW uncapped); %.1f mW scaled by %.2f" \
+        [expr {$watts * 1e3}] $registers [expr {$uncapped * 1e3}] [expr {$watts * 1e3 * $power_scale}] $power_scale]
 
     # PSM solves a linear network fed by currents of power over supply, so
     # the drop at the scaled power is the drop at the estimate times the scale
