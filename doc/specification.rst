@@ -188,7 +188,7 @@ of 3,200 x 48 kHz gives exact NCO ratios for the 48 kHz family of rates.
 Every unit's clock comes from its own subtree root in ``clock_reset``: a clock
 mux that selects the functional clock, or in test mode its shift group's clock.
 Each pixel lane has a front and a back subtree. The groups are assigned per
-subtree in ``hsb_pkg`` (TREE_GROUP), from the flip-flop counts of the first
+subtree in ``hsb_pkg`` (TREE_GROUP), from the flip-flop counts of the latest
 synthesis, so that every group holds 22% to 26% of the flip-flops.
 
 Each shift group's clock is a clock gate on clk_test whose enable is one bit of
@@ -309,7 +309,7 @@ Size
 Cells and flip-flops per unit from synthesis at the slow corner, against the
 estimates of the plan. The first column of figures is the first full synthesis
 (65,915 cells); the second is the synthesis after the register stages that
-routing called for (build of 13:20 UTC, 25 December 2026).
+routing called for (build of 17:25 UTC, 25 December 2026).
 
 .. list-table::
    :header-rows: 1
@@ -327,57 +327,59 @@ routing called for (build of 13:20 UTC, 25 December 2026).
    * - video_cdc
      - 2,000
      - 3,179
-     - 3,125
+     - 3,137
      - 895
    * - pixel_lane 0 and 1
      - 33,000 each
      - 13,342 and 13,388
-     - 13,672 and 13,559
-     - 1,237 and 1,219
+     - 13,664 and 13,719
+     - 1,288 and 1,267
    * - line_buffer
      - 4,000
      - 7,747
-     - 8,410
-     - 4,264
+     - 8,304
+     - 4,426
    * - audio
      - 5,000
      - 5,083
-     - 5,053
-     - 1,273
+     - 5,113
+     - 1,274
    * - packetizer
      - 4,000
      - 4,457
-     - 4,450
-     - 470
+     - 4,840
+     - 502
    * - spi_slave and regs
      - 3,000
      - 3,271
-     - 3,280
-     - 705
+     - 3,199
+     - 741
    * - mbist
      - 4,000
      - 6,367
-     - 6,592
-     - 1,005
-   * - clock_reset and top level
+     - 10,499
+     - 1,448
+   * - clock_reset, reset stages and top level
      - 500
      - 1,572
-     - 1,355
-     - 13
+     - 1,416
+     - 21
    * - chip
      - about 100,000
      - 65,915
-     - 67,009
-     - 12,683
+     - 71,404
+     - 13,464
 
 The pixel lanes come out at 40% of the estimate, because a lane needs only the
 nine multipliers of the conversion and four of the chroma filter with their
-pipeline, and the decoder at half of it. With ``LANES`` = 2 the chip has 67,000
-cells; one lane would give 53,000, further from the planned 100,000, and could
+pipeline, and the decoder at half of it. With ``LANES`` = 2 the chip has 71,000
+cells; one lane would give 57,000, further from the planned 100,000, and could
 not carry 1440p60, so ``LANES`` stays 2. The cell area after synthesis is
-1.15 mm2, below the 1.86 mm2 at which the die limit would bind. The line buffer
+1.24 mm2, below the 1.86 mm2 at which the die limit would bind. The line buffer
 holds a third of the flip-flops, mostly the falling-edge input registers and the
-output registers of its 15 SRAM wrappers.
+output registers of its 15 SRAM wrappers. The BIST checkers grew by 4,000 cells
+when their signature share was written as a balanced parity of each read word
+for a shorter path.
 
 Verification
 ------------
