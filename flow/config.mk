@@ -91,4 +91,7 @@ export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export ROUTE_TIME_LIMIT = 3000
+# the routed repair aims above the flow's extraction, which reads up to 0.1 ns
+# better than the sign-off's slow-corner extraction
+export ECO_SETUP_MARGIN = 0.15
 export RCX_RULES = $(PLATFORM)/IHP_rcx_patterns.rules

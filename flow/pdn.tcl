@@ -188,8 +188,8 @@ proc fingers {frame box layer other space} {
     return $parts
 }
 
-# A part that ends short of a shape of its own net on the same layer, closer
-# than the layer's spacing, is stretched to meet it (a notch breaks the
+# A part that ends short of a shape of its own net on the same layer,
+# closer than the layer's spacing, is stretched to meet it (a notch breaks the
 # spacing rule as a gap to another net does).
 proc close_gaps {frame part layer net_name} {
     lassign $part x0 y0 x1 y1
@@ -268,8 +268,14 @@ foreach {net_name other master} {VDD VSS sg13g2_IOPadVdd VSS VDD sg13g2_IOPadVss
         if {$net_name eq "VDD"} {
             # from the pad's TopMetal2 pin (141.5 to 156.5 um deep)
             foreach part [fingers $frame [pad_box $frame 7.5 72.5 141.5 $ring1] TopMetal2 $other 5.0] {
-                set part [close_gaps $frame $part TopMetal2 $net_name]
                 odb::dbSBox_create $swire $tm2 {*}$part STRIPE
+                # clear of the pad's obstruction (156.5 um deep) the joint may
+                # widen to meet a ring shape beside it
+                lassign [pad_box $frame -1000 1000 160.0 1000] cx0 cy0 cx1 cy1
+                lassign $part px0 py0 px1 py1
+                set outside [list [expr {max($px0, $cx0)}] [expr {max($py0, $cy0)}] [expr {min($px1, $cx1)}] [expr {min($py1, $cy1)}]]
+                set patch [close_gaps $frame $outside TopMetal2 $net_name]
+                if {$patch ne $outside} { odb::dbSBox_create $swire $tm2 {*}$patch STRIPE }
                 if {$ring_layer eq "TopMetal1"} { via_field $swire $part $ring }
             }
         } elseif {$ring_layer eq "TopMetal2"} {

@@ -42,7 +42,7 @@ connect_supplies
 global_route -start_incremental
 global_route -end_incremental
 
-detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+detailed_route -output_drc $reports/detail_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
     -bottom_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 0] -top_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 1]
 
 foreach net $port_nets {
@@ -67,13 +67,12 @@ foreach net $port_nets {
     $encoder addITerm $iterm
     $encoder end
 }
-write_stage 7_route
+write_stage 7_detail
 
 # Routed timing on extracted parasitics. The port nets stay open to the
 # extractor: each port's pin lies on its pad's pin, with no wire between them.
-check_antennas -report_file $reports/route_antennas.txt
+check_antennas -report_file $reports/detail_antennas.txt
 extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
-write_spef $build/7_route.spef
-read_spef $build/7_route.spef
-report_stage_timing route
-report_design_area > $reports/route_area.txt
+write_spef $build/7_detail.spef
+read_spef $build/7_detail.spef
+report_stage_timing detail
