@@ -29,4 +29,5 @@ $(BUILD_DIR)/6_cts.odb: $(STAMP)/6_cts
 	$(call run_pnr,flow/clock_report.tcl,6_cts_clocks_shift,CLOCK_REPORT_MODE=shift)
 
 $(BUILD_DIR)/7_route.odb: $(STAMP)/7_route
-	$(call run_pnr,flow/route.tcl,7_route)
+	$(call run_pnr,flow/route.tcl,7_detail)
+	$(call run_pnr,flow/eco.tcl,7_route)
