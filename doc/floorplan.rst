@@ -178,7 +178,12 @@ south row, near the audio unit and the decoder.
 Every SRAM has a placement halo of 10 um on its non-pin sides and 20 um on its
 pin edge, where the wrappers' falling-edge registers and the first buffers
 crowd. Rows under the SRAMs and their halos are cut, and so are the rows between
-the two macros of a row, which no supply strap reaches. Macros stand on the
+the two macros of a row, which no supply strap reaches. After global placement
+each wrapper's output register (with any buffer that placement put in front of
+it) is moved next to its A_DOUT pin, just beyond the halo: the macro's read
+data arrives 5.6 ns after its clock at the slow corner, which leaves under a
+nanosecond for that wire, and the placer had pulled some of these registers
+towards the read mux. Macros stand on the
 routing tracks (x a multiple of 0.48 um, y of 0.42 um). IHP needs no tap cells.
 
 Regions
@@ -225,8 +230,9 @@ Each supply pad is joined to its own ring side across the middle 65 um of the
 pad. A VDD pad's TopMetal2 pin runs straight into the VDD ring, which is the
 outer one. A VSS pad has its core-side rail on TopMetal1 only, so its joint
 crosses the VDD ring on TopMetal1 under a TopMetal2 side of the ring, or on
-TopMetal2 over a TopMetal1 side, with TopVia2 arrays at both ends. A joint
-keeps 5 um from the other net's straps and is split into fingers between them.
+TopMetal2 over a TopMetal1 side, with TopVia2 arrays at both ends. A joint is
+three fingers of 18 to 18.5 um, 5 um apart, since TopMetal wider than 30 um
+needs slits (Slt.c), and it keeps 5 um from the other net's straps.
 The ring generator's own pad connections were straps of 3 to 13 um on the west
 and east sides only, which the north and south pads reached through the pad
 ring's rails, and most of the functional drop fell there. Each SRAM's VDD!, VDDARRAY! and VSS! pins run
@@ -517,6 +523,10 @@ its neighbours, lies in the free area of one tile, and each pattern fills what
 the frames of the one before left free, so boxes of neighbouring tiles and of
 different patterns keep their spacing. The fill zone is everything inside the
 seal ring and at least 5 um from it (Seal.b asks for 4.9 um), less the PHYs.
+The PHY stand-in cells carry their own Metal1 and Metal2 fill (2 um squares at
+a 2.9 um pitch, 48%, 3 um inside their edge), so that density windows across
+them read as they will with the PHYs' layout; the PHY's GDS replaces the cell
+by name, its fill with it.
 Activ and GatPoly fill keep 1.2 um from every cell outline and stay out of the
 pad ring. Metal fill also goes into the pad cells, keeps out of the SRAMs below
 Metal5 and out of any nofill marker, and keeps the space below from drawn metal
@@ -539,8 +549,8 @@ of its own layer.
      - 0.45
    * - Metal2
      - 4.55; 1.6; 1.0 x 4.9 centred between tracks, in three passes a track
-       apart; 4.9 x 1.0; 1.0 x 2.0
-     - 5.0; 2.05; 1.44 x 5.35; 5.35 x 1.45; 1.44 x 2.45
+       apart; 4.9 x 1.0; 1.0 x 2.0; 1.0
+     - 5.0; 2.05; 1.44 x 5.35; 5.35 x 1.45; 1.44 x 2.45; 1.42
      - 0.42
    * - Metal3 to Metal5
      - 2.0

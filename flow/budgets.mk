@@ -8,7 +8,8 @@ BUDGET_TM2_LAYOUT ?= $(BUDGET_LAYOUT)
 BUDGET_OPENROAD = openroad -no_init -no_splash -exit
 BUDGET_SDC_MODES = func mbist capture shift
 BUDGET_HOLD_LOGS_6_cts = $(LOG_DIR)/6_cts.log
-BUDGET_HOLD_LOGS_7_route = $(LOG_DIR)/6_cts.log $(LOG_DIR)/7_detail.log $(LOG_DIR)/7_route.log
+BUDGET_HOLD_LOGS_7_route = $(LOG_DIR)/6_cts.log $(LOG_DIR)/7_detail.log $(LOG_DIR)/7_eco_shift.log \
+    $(LOG_DIR)/7_route.log
 
 # Each check writes its whole output to BUDGET_DIR and shows its verdict
 # lines. A check fails on a non-zero exit, a FAIL line or no verdict at all.

@@ -94,4 +94,5 @@ export ROUTE_TIME_LIMIT = 3000
 # the routed repair aims above the flow's extraction, which reads up to 0.1 ns
 # better than the sign-off's slow-corner extraction
 export ECO_SETUP_MARGIN = 0.15
+export ECO_SHIFT_HOLD_MARGIN = 0.05
 export RCX_RULES = $(PLATFORM)/IHP_rcx_patterns.rules

@@ -1,17 +1,22 @@
 source flow/common.tcl
 read_corner_views
-read_db $build/7_detail.odb
+read_db $build/$::env(ECO_IN).odb
 layout_settings
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+set mode $::env(ECO_MODE)
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Repair on the extracted wires of the routed layout. The global-route
 # estimate missed a few long nets and half-cycle paths by up to 0.3 ns, and
-# the router's own post-route repair stops with an internal error, so this
-# round works as an ECO: repair, legalize, reroute only what changed.
-read_spef -corner slow $build/7_detail.spef
-read_spef -corner fast $build/7_detail.spef
+# the router's own post-route repair stops with an internal error, so each
+# round works as an ECO: repair, legalize, reroute only what changed. The
+# shift round mends hold on scan links alone, with a small margin; the
+# functional round follows in full. Capture mode gets no round: its hold
+# repair put buffers on the reset branches that the functional release
+# shares, and the functional recovery fell to -2.5 ns.
+read_spef -corner slow $build/$::env(ECO_IN).spef
+read_spef -corner fast $build/$::env(ECO_IN).spef
 
 set block [ord::get_db_block]
 set port_nets {}
@@ -30,9 +35,13 @@ foreach inst [$block getInsts] {
 source flow/route_settings.tcl
 remove_fillers
 global_route -start_incremental
-repair_design_all_modes
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$mode eq "func"} {
+    repair_design_all_modes
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+} else {
+    repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN)
+}
 detailed_placement
 
 # every net on a new, resized or moved cell is routed again
@@ -56,17 +65,22 @@ global_route -end_incremental
 
 filler_placement $::env(FILL_CELLS)
 connect_supplies
-detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
     -bottom_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 0] -top_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 1]
 
 foreach net $port_nets {
     $net clearSpecial
 }
-write_stage 7_route
+write_stage $::env(ECO_OUT)
 
-check_antennas -report_file $reports/route_antennas.txt
+check_antennas -report_file $reports/eco_${mode}_antennas.txt
 extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
-write_spef $build/7_route.spef
-read_spef $build/7_route.spef
-report_stage_timing route
-report_design_area > $reports/route_area.txt
+write_spef $build/$::env(ECO_OUT).spef
+read_spef $build/$::env(ECO_OUT).spef
+report_stage_timing eco_$mode
+if {$mode eq "func"} {
+    foreach report [glob $reports/eco_func_*] {
+        file copy -force $report [string map {eco_func_ route_} $report]
+    }
+    report_design_area > $reports/route_area.txt
+}

@@ -10,9 +10,12 @@ import klayout.db as db
 # "rows" is the Metal1 pass between the rails of the cell rows
 SQUARE, SMALL, ROWS, TRACKS = (4.55, 4.55, 5.0, 5.0), (1.6, 1.6, 2.05, 2.05), "rows", "tracks"
 ACROSS, SHORT = (4.9, 1.0, 5.35, 1.45), (1.0, 2.0, 1.44, 2.45)
+# the kit's smallest fill square (M2Fil.a1), last on Metal2: the windows
+# across the SRAM rows read 24.5% with the passes above, against 25%
+TINY = (1.0, 1.0, 1.42, 1.42)
 METAL_FILL = {
     "Metal1": (8, [SQUARE, ROWS, SMALL, ACROSS], 0.45),
-    "Metal2": (10, [SQUARE, SMALL, TRACKS, ACROSS, SHORT], 0.42),
+    "Metal2": (10, [SQUARE, SMALL, TRACKS, ACROSS, SHORT, TINY], 0.42),
     "Metal3": (30, [(2.0, 2.0, 2.9, 2.9)], 0.6),
     "Metal4": (50, [(2.0, 2.0, 2.9, 2.9)], 0.6),
     "Metal5": (67, [(2.0, 2.0, 2.9, 2.9)], 0.6),

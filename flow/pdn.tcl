@@ -265,34 +265,37 @@ foreach {net_name other master} {VDD VSS sg13g2_IOPadVdd VSS VDD sg13g2_IOPadVss
         lassign [ring_depth $frame $net_name] ring0 ring1 ring_layer
         set ring [pad_box $frame 7.5 72.5 $ring0 $ring1]
         set swire [odb::dbSWire_create $net ROUTED]
-        if {$net_name eq "VDD"} {
-            # from the pad's TopMetal2 pin (141.5 to 156.5 um deep)
-            foreach part [fingers $frame [pad_box $frame 7.5 72.5 141.5 $ring1] TopMetal2 $other 5.0] {
-                odb::dbSBox_create $swire $tm2 {*}$part STRIPE
-                # clear of the pad's obstruction (156.5 um deep) the joint may
-                # widen to meet a ring shape beside it
-                lassign [pad_box $frame -1000 1000 160.0 1000] cx0 cy0 cx1 cy1
-                lassign $part px0 py0 px1 py1
-                set outside [list [expr {max($px0, $cx0)}] [expr {max($py0, $cy0)}] [expr {min($px1, $cx1)}] [expr {min($py1, $cy1)}]]
-                set patch [close_gaps $frame $outside TopMetal2 $net_name]
-                if {$patch ne $outside} { odb::dbSBox_create $swire $tm2 {*}$patch STRIPE }
-                if {$ring_layer eq "TopMetal1"} { via_field $swire $part $ring }
-            }
-        } elseif {$ring_layer eq "TopMetal2"} {
-            # from the pad's TopMetal1 rail (160 to 178 um deep), under the VDD ring
-            foreach part [fingers $frame [pad_box $frame 7.5 72.5 160.0 $ring1] TopMetal1 $other 5.0] {
-                set part [close_gaps $frame $part TopMetal1 $net_name]
-                odb::dbSBox_create $swire $tm1 {*}$part STRIPE
-                via_field $swire $part $ring
-            }
-        } else {
-            # up from the pad's TopMetal1 rail, over the VDD ring, down to its own
-            set rail [pad_box $frame 7.5 72.5 160.0 178.0]
-            foreach part [fingers $frame [pad_box $frame 7.5 72.5 160.0 $ring1] TopMetal2 $other 5.0] {
-                set part [close_gaps $frame $part TopMetal2 $net_name]
-                odb::dbSBox_create $swire $tm2 {*}$part STRIPE
-                via_field $swire $part $rail
-                via_field $swire $part $ring
+        # three fingers 5 um apart: TopMetal wider than 30 um needs slits (Slt.c)
+        foreach {along0 along1} {7.5 26.0 31.0 49.0 54.0 72.5} {
+            if {$net_name eq "VDD"} {
+                # from the pad's TopMetal2 pin (141.5 to 156.5 um deep)
+                foreach part [fingers $frame [pad_box $frame $along0 $along1 141.5 $ring1] TopMetal2 $other 5.0] {
+                    odb::dbSBox_create $swire $tm2 {*}$part STRIPE
+                    # clear of the pad's obstruction (156.5 um deep) the joint may
+                    # widen to meet a ring shape beside it
+                    lassign [pad_box $frame -1000 1000 160.0 1000] cx0 cy0 cx1 cy1
+                    lassign $part px0 py0 px1 py1
+                    set outside [list [expr {max($px0, $cx0)}] [expr {max($py0, $cy0)}] [expr {min($px1, $cx1)}] [expr {min($py1, $cy1)}]]
+                    set patch [close_gaps $frame $outside TopMetal2 $net_name]
+                    if {$patch ne $outside} { odb::dbSBox_create $swire $tm2 {*}$patch STRIPE }
+                    if {$ring_layer eq "TopMetal1"} { via_field $swire $part $ring }
+                }
+            } elseif {$ring_layer eq "TopMetal2"} {
+                # from the pad's TopMetal1 rail (160 to 178 um deep), under the VDD ring
+                foreach part [fingers $frame [pad_box $frame $along0 $along1 160.0 $ring1] TopMetal1 $other 5.0] {
+                    set part [close_gaps $frame $part TopMetal1 $net_name]
+                    odb::dbSBox_create $swire $tm1 {*}$part STRIPE
+                    via_field $swire $part $ring
+                }
+            } else {
+                # up from the pad's TopMetal1 rail, over the VDD ring, down to its own
+                set rail [pad_box $frame 7.5 72.5 160.0 178.0]
+                foreach part [fingers $frame [pad_box $frame $along0 $along1 160.0 $ring1] TopMetal2 $other 5.0] {
+                    set part [close_gaps $frame $part TopMetal2 $net_name]
+                    odb::dbSBox_create $swire $tm2 {*}$part STRIPE
+                    via_field $swire $part $rail
+                    via_field $swire $part $ring
+                }
             }
         }
         if {![llength [$swire getWires]]} { error "[$inst getName]: no room for a joint to the $net_name ring" }

@@ -11,6 +11,58 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
     global_placement -density $::env(PLACE_DENSITY)
 }
 
+# SRAM output registers beside their pins. The read data leaves a macro
+# 5.6 ns after its clock at the slow corner, so the wire to its register has
+# under a nanosecond; the placer, which sees the register's load in the read
+# mux, left some of them hundreds of microns away. Each goes next to its pin,
+# beyond the pin halo, before the chains are stitched by location.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round(($::env(SRAM_PIN_HALO) + 2.0) * $dbu)}]
+
+# the register on a net, through the buffers that placement may have put
+# in front of it; each cell on the way goes to the same spot
+proc pull_to {net x y depth} {
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_s?dfrbpq?_} $master]} {
+            $cell setLocation $x $y
+            return 1
+        }
+        if {$depth < 3 && [regexp {^sg13g2_(buf|inv)_} $master]} {
+            $cell setLocation $x $y
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                    && [pull_to [$output getNet] $x $y [expr {$depth + 1}]]} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+set moved 0
+set pins 0
+foreach macro [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+    set box [$macro getBBox]
+    set pins_south [expr {[$macro getOrient] eq "R0"}]
+    set height [[[ord::get_db] findMaster sg13g2_sdfrbpq_1] getHeight]
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        incr pins
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {$pins_south ? [$box yMin] - $clearance - $height : [$box yMax] + $clearance}]
+        incr moved [pull_to $net $x $y 0]
+    }
+}
+puts "SRAM output registers placed beside their pins: $moved of $pins pins"
+if {$moved != $pins} { error "$pins SRAM output pins, but $moved registers found behind them" }
+
 source flow/scan_stitch.tcl
 
 # scan_en and the other wide nets get their buffer trees here. The nets
