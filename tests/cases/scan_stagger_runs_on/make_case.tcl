@@ -23,9 +23,33 @@ set hold [lmap net [lindex $input_sets 0] {
 }]
 if {[llength $hold] != 1} { error "no single hold term between the stagger next-state gates" }
 
-set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] case_stagger_tie]
+# synthesis gives the hold term as scan_en or as its inverse: trace it back
+# through buffers and inverters to the scan_en pad, and tie it to the value
+# that scan_en high gives, so that the counter counts on every pulse
+set net $hold
+set inverted 0
+set source ""
+for {set step 0} {$step < 64} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        set net [[$cell findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_inv_} $master]} {
+        set inverted [expr {!$inverted}]
+        set net [[$cell findITerm A] getNet]
+    } else {
+        set source [$cell getName]
+        break
+    }
+}
+if {![string match *scan_en* $source]} { error "the hold term does not come from the scan_en pad (found '$source')" }
+set tie_master [expr {$inverted ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+set tie_pin [expr {$inverted ? "L_LO" : "L_HI"}]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] case_stagger_tie]
 set tie_net [odb::dbNet_create $block case_stagger_tie]
-[$tie findITerm L_LO] connect $tie_net
+[$tie findITerm $tie_pin] connect $tie_net
 foreach inst $drivers {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] eq $hold} {
@@ -34,6 +58,6 @@ foreach inst $drivers {
         }
     }
 }
-puts "hold term [$hold getName] tied low at [lmap inst $drivers { $inst getName }]"
+puts "hold term [$hold getName] ([expr {$inverted ? "inverted " : ""}]scan_en) tied to $tie_master at [lmap inst $drivers { $inst getName }]"
 
 write_verilog $::env(CASE_NETLIST)
