@@ -57,17 +57,60 @@ a watchdog.
 
 The workload run measured 227.29 Mpixel/s and a worst latency 65.6 core cycles
 inside one line period (sign-off bench check, commit "Register stages on the
-paths that cross the SRAM rows"). The sign-off's mutant check catches 26 of 30
-mutants and 18 of 20 control mutants; coverage is 98.8% of lines and 97.4% of
-branches. Mutants that survive and why: a BIST read-enable stuck high that only
-adds a write-through during BIST writes, a longer valid pulse of the ACR word
-crossing that repeats the same word, a synchronizer stage without reset that
-loads the reset value during the release, a packetizer flag that the next line
-start clears anyway, and the write-data enables of the per-bank copies, whose
-data is used only on a write that reloads them. One survivor is not equivalent
-but has no check that the specification supports: a video FIFO read in the first
-held cycle of a receive-path reset, which only moves LAST_LINE's line count
-after a reset in mid-frame.
+paths that cross the SRAM rows"). The same sign-off run measured a coverage of
+98.8% of lines and 97.4% of branches.
+
+The sign-off's mutant check on the RTL of commit "Shift groups rebalanced after
+the register stages" catches 26 of 30 mutants and 17 of 20 control mutants.
+Two further mutants and one further control mutant were proved equivalent. The
+check judges a mutant by the chip testbench alone, so a mutant that only a unit
+testbench catches still counts as a survivor there. The survivors and why they
+stay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason
+   * - 4
+     - BIST read enable of line macro 5 stuck high
+     - only adds a write-through during BIST writes
+   * - 18
+     - video FIFO read in the first held cycle of a receive-path reset
+     - not equivalent, but no check that the specification supports: it only
+       moves LAST_LINE's line count after a reset in mid-frame
+   * - 24
+     - the ACR word crossing keeps dst_valid high for as long as its request is
+       seen
+     - the same word arrives again and the tracker compares it with itself, so
+       no change is seen. The source side is reset only by the chip reset,
+       which resets the core side at the same time, so the held word never
+       changes under a raised request.
+   * - 28
+     - in one-lane mode a lone odd pixel forms a pair even without the lost flag
+     - a lane in one-lane mode gives every odd pixel after its even one with
+       no other pixel between them, and CONTROL.single_lane is static while
+       traffic runs, so no odd pixel arrives alone. What the line buffer does with one is not specified.
+   * - 92 (control)
+     - the fail flag of macro 4 is never set, so its failing address follows
+       every miscompare
+     - caught by the BIST unit testbench, whose run "every macro" injects a
+       fault over an address range into all 17 macros at once and checks each
+       fail flag and first failing address. No fault can be injected at chip
+       level.
+   * - 95 (control)
+     - the writer takes the first-line flag from every pair, not only from the
+       first pair
+     - every pixel of a line carries the same first-line flag, and a pair of
+       another line reaches an open line only with the lost flag, which ends
+       it. A line with mixed flags is not specified.
+   * - 105 (control)
+     - the packetizer never notes that the last word was taken, so word_ready
+       stays high after word_last
+     - the line buffer offers no word between a line's last word and the next
+       line_start, which clears the flag anyway. Whether a source may offer the
+       next line's words earlier is not specified.
 
 Unit testbenches in tests/unit (``make unit-tests``) check each unit against its
 own reference, with random stalls and, for the crossing FIFO, a random

@@ -5,7 +5,6 @@ module mbist_tb;
   import hsb_pkg::*;
 
   localparam int OPS = 3 * 256 * 10;
-  localparam int NO_ADDRESS = -1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -135,14 +134,15 @@ module mbist_tb;
     );
   end
 
-  // fault injection: one dout bit of one macro held at a value, for every
-  // address or for the reads of one address (a stuck cell)
-  int          fault_macro = -1;
-  int          fault_bit = 0;
-  logic        fault_value = 1'b0;
-  int          fault_address = NO_ADDRESS;
+  // fault injection: in each faulty macro one dout bit is held at a value for
+  // the reads of an address range (every address for a stuck output, one for a
+  // stuck cell)
+  logic        fault_on [BIST_MACROS];
+  int          fault_bit [BIST_MACROS];
+  logic        fault_value [BIST_MACROS];
+  int          fault_low [BIST_MACROS];
+  int          fault_high [BIST_MACROS];
   logic [7:0]  read_address [1:3];
-  logic [7:0]  fault_read_address;
 
   always_ff @(posedge clk) begin
     read_address[1] <= bist_addr;
@@ -150,17 +150,35 @@ module mbist_tb;
     read_address[3] <= read_address[2];
   end
 
-  // a line macro returns its word a cycle later than an audio macro
-  assign fault_read_address = (fault_macro < LINE_MACROS) ? read_address[3] : read_address[2];
+  task automatic clear_faults();
+    for (int m = 0; m < BIST_MACROS; m++) begin
+      fault_on[m] = 1'b0;
+      fault_bit[m] = 0;
+      fault_value[m] = 1'b0;
+      fault_low[m] = 0;
+      fault_high[m] = 255;
+    end
+  endtask
 
+  task automatic add_fault(int m, int bit_index, logic value, int low, int high);
+    fault_on[m] = 1'b1;
+    fault_bit[m] = bit_index;
+    fault_value[m] = value;
+    fault_low[m] = low;
+    fault_high[m] = high;
+  endtask
+
+  // a line macro returns its word a cycle later than an audio macro
   always_comb begin
     lb_dout_seen = lb_dout;
     audio_dout_seen = audio_dout;
-    if (fault_macro >= 0 && (fault_address == NO_ADDRESS || fault_address == int'(fault_read_address))) begin
-      if (fault_macro < LINE_MACROS) begin
-        lb_dout_seen[48*fault_macro + fault_bit] = fault_value;
-      end else begin
-        audio_dout_seen[32*(fault_macro - LINE_MACROS) + fault_bit] = fault_value;
+    for (int m = 0; m < BIST_MACROS; m++) begin
+      if (m < LINE_MACROS) begin
+        if (fault_on[m] && int'(read_address[3]) >= fault_low[m] && int'(read_address[3]) <= fault_high[m]) begin
+          lb_dout_seen[48*m + fault_bit[m]] = fault_value[m];
+        end
+      end else if (fault_on[m] && int'(read_address[2]) >= fault_low[m] && int'(read_address[2]) <= fault_high[m]) begin
+        audio_dout_seen[32*(m - LINE_MACROS) + fault_bit[m]] = fault_value[m];
       end
     end
   end
@@ -232,8 +250,8 @@ module mbist_tb;
       if (op_read[k]) begin
         logic [47:0] expected = op_data[k] & ((48'd1 << width) - 1);
         logic [47:0] seen = expected;
-        if (m == fault_macro && (fault_address == NO_ADDRESS || fault_address == int'(op_address[k]))) begin
-          seen[fault_bit] = fault_value;
+        if (fault_on[m] && int'(op_address[k]) >= fault_low[m] && int'(op_address[k]) <= fault_high[m]) begin
+          seen[fault_bit[m]] = fault_value[m];
         end
         signature = signature_shift(signature, seen, width);
         if (!failed && seen != expected) begin
@@ -371,6 +389,7 @@ module mbist_tb;
   endtask
 
   initial begin
+    clear_faults();
     build_reference();
     repeat (4) @(posedge clk);
     rst_n <= 1;
@@ -395,19 +414,22 @@ module mbist_tb;
       errors++;
     end
 
-    fault_macro = 16;
-    fault_bit = 5;
-    fault_value = 1;
-    fault_address = NO_ADDRESS;
+    add_fault(16, 5, 1'b1, 0, 255);
     run_bist("stuck dout");
 
-    fault_macro = 9;
-    fault_bit = 37;
-    fault_value = 0;
-    fault_address = 8'ha7;
+    clear_faults();
+    add_fault(9, 37, 1'b0, 8'ha7, 8'ha7);
     run_bist("stuck cell");
 
-    fault_macro = -1;
+    // every checker sees miscompares at many addresses, so only the first
+    // may set its failing address
+    clear_faults();
+    for (int m = 0; m < BIST_MACROS; m++) begin
+      add_fault(m, (7 * m + 3) % (m < LINE_MACROS ? 48 : 32), 1'(m % 2), 4 + 9 * m, 64 + 9 * m);
+    end
+    run_bist("every macro");
+
+    clear_faults();
     run_bist("repeat");
 
     if (errors != 0) $fatal(1, "mbist_tb: %0d errors", errors);
