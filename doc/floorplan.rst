@@ -28,35 +28,37 @@ cells are then to fill 66% of the core less the SRAMs:
    * - item
      - value
    * - cell area after synthesis
-     - 1,085,761 um2
-   * - scan swap, 11,326 flip-flops to their scan twins
-     - 164,399 um2
+     - 1,239,997 um2
+   * - scan swap, 13,443 flip-flops to their scan twins
+     - 195,128 um2
    * - planned cell area with 10% growth
-     - 1,375,176 um2
+     - 1,578,638 um2
    * - SRAM area, 15 of 256x48 and 2 of 256x32
      - 1,161,725 um2
    * - core area wanted
-     - 3,245,325 um2 (side 1,801 um)
+     - 3,553,601 um2 (side 1,885 um)
    * - die side from the cell area
-     - 2,452 um
+     - 2,536 um
    * - die side from the SRAM rows and their channels
      - 2,463 um
    * - die side from the south pads
      - 2,464 um
    * - die
-     - 2,464 x 2,464 um, 6.07 mm2
+     - 2,536 x 2,536 um, 6.43 mm2
    * - core
-     - 1,813.44 x 1,813.56 um
+     - 1,885.44 x 1,885.80 um
    * - utilization at synthesis, planned
-     - 51.0%, 64.7%
+     - 51.8%, 65.9%
 
-The die is pad-limited by a small margin. The south side carries 23 pads of
-80 um (test_clk, test_mode, scan_en, eight scan_in, eight scan_out and four
-supply pads), each with at least 1 um of I/O filler beside it, between the
-two corner cells: 2 x 300 um + 23 x 81 um + 1 um = 2,464 um. The core therefore
-comes out slightly larger than the cell area asks for. An SRAM row of two line
+These are the figures of the final build (reports/floorplan.txt, 25 December
+2026, commit "Shift groups rebalanced after the register stages"). The die is
+now set by the cell area. Before the register stages of routing closure the
+cells asked for less, and the south side set the die: 23 pads of 80 um
+(test_clk, test_mode, scan_en, eight scan_in, eight scan_out and four supply
+pads), each with at least 1 um of I/O filler beside it, between the two corner
+cells need 2 x 300 um + 23 x 81 um + 1 um = 2,464 um. An SRAM row of two line
 macros, 40 um apart, is 1,232.96 um wide; with a channel of 290 um at each end
-and the pad band it needs a die of 2,463 um, just inside the pad-limited one.
+and the pad band it needs a die of 2,463 um.
 
 The core's lower-left corner lies at (325.44, 325.08) um, on the routing grid
 (0.48 um in x, 0.42 um in y), so rows and tracks start in step from the die's
@@ -524,9 +526,9 @@ the frames of the one before left free, so boxes of neighbouring tiles and of
 different patterns keep their spacing. The fill zone is everything inside the
 seal ring and at least 5 um from it (Seal.b asks for 4.9 um), less the PHYs.
 The PHY stand-in cells carry their own Metal1 and Metal2 fill (2 um squares at
-a 2.9 um pitch, 48%, 3 um inside their edge), so that density windows across
-them read as they will with the PHYs' layout; the PHY's GDS replaces the cell
-by name, its fill with it.
+a 2.9 um pitch, 48%, 3 um inside their edge) and the core's smaller Activ and
+GatPoly pattern, so that density windows across them read as they will with
+the PHYs' layout; the PHY's GDS replaces the cell by name, its fill with it.
 Activ and GatPoly fill keep 1.2 um from every cell outline and stay out of the
 pad ring. Metal fill also goes into the pad cells, keeps out of the SRAMs below
 Metal5 and out of any nofill marker, and keeps the space below from drawn metal

@@ -104,7 +104,7 @@ def macro_sizes(lefs):
 
 
 def fill_black_boxes(layout, black_boxes, sizes):
-    """Metal1 and Metal2 fill inside each black box's own cell.
+    """Metal1, Metal2, Activ and GatPoly fill inside each black box's own cell.
 
     A PHY's layout fills its area at integration; until then the stand-in
     cell carries fill at the density that the kit asks of every window, so
@@ -123,7 +123,16 @@ def fill_black_boxes(layout, black_boxes, sizes):
             tile.shapes(layout.layer(number, FILLER)).insert(db.DBox(0, 0, side, side).to_itype(layout.dbu))
         step = round(pitch / layout.dbu)
         cell.fill_region(frame, tile.cell_index(), db.Box(0, 0, step, step), db.Point(0, 0))
-        log(f"{name}: {sum(1 for _ in cell.each_inst())} fill squares on Metal1 and Metal2")
+
+        # Activ under GatPoly, the smaller device pattern of the core's fill
+        activ, poly, device_pitch = DEVICE_FILL[1]
+        device = layout.create_cell(f"{name}_device_fill")
+        device.shapes(layout.layer(GATPOLY, FILLER)).insert(db.DBox(0, 0, poly, poly).to_itype(layout.dbu))
+        inset = (poly - activ) / 2
+        device.shapes(layout.layer(ACTIV, FILLER)).insert(db.DBox(inset, inset, inset + activ, inset + activ).to_itype(layout.dbu))
+        device_step = round(device_pitch / layout.dbu)
+        cell.fill_region(frame, device.cell_index(), db.Box(0, 0, device_step, device_step), db.Point(0, 0))
+        log(f"{name}: Metal1, Metal2, Activ and GatPoly fill")
 
 
 def add_seal_ring(layout, top, path):
