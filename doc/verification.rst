@@ -55,10 +55,10 @@ a watchdog.
    * - random (two seeds)
      - a random mix of the above
 
-The workload run measured 227.29 Mpixel/s and a worst latency 65.6 core cycles
-inside one line period (sign-off bench check, commit "Register stages on the
-paths that cross the SRAM rows"). The same sign-off run measured a coverage of
-98.8% of lines and 97.4% of branches.
+The workload run measured 227.29 Mpixel/s and a worst latency 62.6 core cycles
+inside one line period, and the runs together covered 98.9% of lines and 97.3%
+of branches (the whole sign-off of 25 December 2026, on the RTL of commit
+"Shift groups rebalanced after the register stages").
 
 The sign-off's mutant check on the RTL of commit "Shift groups rebalanced after
 the register stages" catches 26 of 30 mutants and 17 of 20 control mutants.
@@ -253,34 +253,61 @@ release, which shows that both clock domains ran.
 Results
 ~~~~~~~
 
-Run on the placed layout whose chain map holds 11,326 scan flip-flops in 6
-chains of 1,416 and 2 of 1,415, with 90 lockup latches. Times are wall-clock on
-4 simulation threads.
+Run by ``make signoff`` on 25 December 2026 after the whole sign-off, on the
+routed layout of commit "SRAM output registers beside their pins, slit pad
+joints, shift hold round, Metal2 fill" (7_route.def, its chain map and logs).
 
 .. list-table::
    :header-rows: 1
 
-   * - simulation
-     - result
-     - time
-   * - scan shift
-     - Every chain returned the stream after its length in the chain map, and
-       every subtree pulsed in its group's turn.
-     - 8 s
-   * - load, capture and unload
-     - Every chain unloaded its captured state in order. Between 272 and 558
-       flip-flops per chain changed in capture, and up to 37 per chain captured
-       an unknown value (registers of the line-buffer SRAM wrappers, whose
-       macros hold unknown data in test mode). Every subtree pulsed in its
-       group's turn.
-     - 8 s
-   * - reset from X, synthesized netlist
-     - Every output was known from the first clk_core edge on, during reset
-       already, with 999 tx_clk and 786 rx_clk edges after the release.
-     - under 1 s
-   * - reset from X, placed netlist
-     - As for the synthesized netlist.
-     - 1 s
+   * - item
+     - limit
+     - routed
+   * - clk_core latency, skew (ns)
+     - 3.5, 0.6
+     - 2.951, 0.381
+   * - clk_char latency, skew (ns)
+     - 3.5, 0.6
+     - 1.567, 0.159
+   * - clk_spi latency, skew (ns)
+     - 3.5, 0.6
+     - 2.010, 0.069
+   * - clk_shift0 latency, skew (ns)
+     - 3.5, 0.6
+     - 3.052, 0.399
+   * - clk_shift1 latency, skew (ns)
+     - 3.5, 0.6
+     - 2.838, 0.169
+   * - clk_shift2 latency, skew (ns)
+     - 3.5, 0.6
+     - 2.813, 0.337
+   * - clk_shift3 latency, skew (ns)
+     - 3.5, 0.6
+     - 2.882, 0.289
+   * - largest shift group
+     - 26%
+     - group 2, 25.52% of 13,443
+   * - chain lengths
+     - 2%
+     - 1,680 to 1,681 (0.06%)
+   * - hold buffers
+     - 2%
+     - 0.877% (1,613 cells)
+   * - clock-path slew
+     - none set
+     - no limit in any mode
+   * - TM2.bR violations
+     - 0
+     - 0
+   * - IR drop VDD at 1.25 x shift power
+     - 2%
+     - 0.11%
+   * - IR drop VSS at 1.25 x shift power
+     - 2%
+     - 0.15%
+
+Every item passes. Before the activity cap the routed layout read 5.1% on VDD
+and 4.1% on VSS, all of it at the packetizer's CRC trees (see above).
 
 Bad inputs
 ~~~~~~~~~~

@@ -104,6 +104,63 @@ counts it.
      - 0
      - 62.9% placed
 
+   * - fitted wire values, RTL of the first sign-off (Timing closure)
+     - detailed route
+     - -0.420 routed, extracted; sign-off -0.849
+     - -1.61 routed
+     - +0.150; sign-off -0.073 (functional hold on a scan link)
+     - 0 routed
+     - 0
+     - not measured
+   * - register and reset stages (Timing closure)
+     - detailed route
+     - +0.250 routed, extracted; sign-off +0.169
+     - 0
+     - +0.140; sign-off +0.083
+     - 0 routed
+     - 0
+     - not measured
+   * - pad joints and centred straps (Timing closure)
+     - detailed route
+     - -0.010 routed, extracted; sign-off -0.095
+     - -0.01; sign-off -0.34
+     - +0.150; sign-off +0.034
+     - 0 routed
+     - 1 TopMetal1 notch at a VSS joint
+     - not measured
+   * - a tie cell per load (Timing closure)
+     - detailed route
+     - -0.090 routed, extracted; sign-off -0.285
+     - -0.27; sign-off -2.05
+     - +0.150; sign-off +0.111
+     - 0 routed
+     - 0
+     - not measured
+   * - CRC share stage, ECO round (Timing closure)
+     - detailed route, ECO
+     - -0.010 after the ECO; sign-off -0.142
+     - -0.01
+     - +0.150; sign-off -0.196 in capture
+     - 0 routed
+     - 0
+     - not measured
+   * - SRAM output registers at their pins (Timing closure)
+     - detailed route, ECO
+     - +0.200 after the ECO; sign-off +0.129
+     - 0
+     - +0.150; sign-off -0.051 in capture and shift
+     - 0 routed
+     - 0
+     - not measured
+   * - shift hold round, final layout (Timing closure, Sign-off)
+     - detailed route, ECO, GDS
+     - +0.200 after the ECOs; sign-off +0.129
+     - 0
+     - +0.150; sign-off +0.009
+     - 0 routed
+     - 0
+     - not measured
+
 Records
 -------
 
@@ -115,7 +172,10 @@ Records
 * Detailed routing: the supply shorts at the PHYs, the routed timing and its
   repair.
 * Sign-off: the first whole sign-off of the routed chip and the restricted run
-  after the RTL, constraint and grid fixes.
+  after the RTL, constraint and grid fixes; then the whole sign-off of the
+  final layout.
+* Timing closure: wire parasitics, register and reset stages, the power grid
+  and the ECO rounds that took the routed chip to met timing.
 
 The pictures ``placement.png`` and ``route.png`` were drawn from the placed and
 the routed DEF of the last run by ``make image`` and ``make route``.

@@ -93,3 +93,22 @@ Last misses
    * - ECO round
      - router short markers where a VDD joint met the pad's obstruction
      - the joint widens only clear of the obstruction
+   * - the same, three ECO rounds (capture, shift, functional)
+     - capture hold repair put buffers on reset branches that the functional
+       release shares: recovery -2.5 ns before the functional round, -1.24 ns
+       after it
+     - no capture round
+   * - SRAM wrapper registers fenced in 20 um and 36 um bands beside their
+       macros
+     - placement over 100% in the bands, then -1.09 ns on lane and register
+       paths pushed out of the bands
+     - dropped; only the output registers are moved to their pins
+   * - SRAM output registers at their pins
+     - hold -0.051 ns on one lockup-latch-to-SRAM-register scan link in
+       capture and shift
+     - a shift-mode ECO round with a 0.05 ns hold margin (5 buffers)
+
+The final layout, with the shift round and the functional ECO round, met every
+timing check of the whole sign-off: setup +0.129 ns (capture, slow corner) and
++0.136 ns (functional), hold +0.009 ns (capture, fast corner), recovery met
+(runs/signoff.rst).

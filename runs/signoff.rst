@@ -141,3 +141,61 @@ wires round the SRAM rows decide it. The own checks on the final layout pass
 for clock latency and skew, chains, groups and hold buffers, and fail for the
 shift IR drop (5.14% on VDD) and for one TopMetal2 strap 4.28 um from the core
 ring.
+
+Whole sign-off of the final layout
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on 25 December 2026 from 18:34 to
+19:40 UTC in the working tree of commit "SRAM output registers beside their
+pins, slit pad joints, shift hold round, Metal2 fill", on the layout that
+``make route`` and ``make gds`` had built from it (71,393 synthesized cells,
+die 2,536 um square). It ended SIGNOFF FAIL with 27 checks passed, and wrote
+its figures to runs/signoff.csv. The project's own checks that follow it all
+passed (budgets, scan and reset simulations, equivalence, floorplan and
+routed-layout gate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - what failed
+   * - lock, design, size, placement, bench, structure, grid, antenna, equiv,
+       parasitics, electrical, corners, slack, crossings, coverage, macros,
+       exceptions, clocks, sdc, constrained, gatesim, power, mutants, ir,
+       routing, lvs, goals
+     - pass
+     -
+   * - drc
+     - fail
+     - AFil.g2 in one window across the serializer PHY (24.98% Activ)
+   * - rtl
+     - fail
+     - 1,540 RTL registers without a partner in the netlist (names of
+       multi-dimensional arrays and wrapper stages)
+   * - record
+     - fail
+     - the pending row covered nothing once the run wrote runs/signoff.csv
+   * - frozen, rebuilt, levels, faults
+     - not applicable
+     -
+
+Lines from the report::
+
+   PASS  slack        78 of 78 items passed
+   PASS  ir           4 of 4 items passed
+   PASS  lvs          25 of 25 items passed
+   FAIL  drc          rule/AFil.g2: 1 of 'Min. Activ coverage ratio for any 800.0 x 800.0 um2
+                      chip area: 25.00' at (2136.00, 1200.00)
+   FAIL  rtl          registers: 3236 of 10761 registers' next states differ from the RTL
+   figures: setup_slack_ns=0.12877 hold_slack_ns=0.008911 power_mw=200.17 die_area_um2=6.4313e+06
+
+The DRC window has no Activ inside the PHY black box, which had only Metal1 and
+Metal2 fill in its stand-in cell; the GDS step now adds the core's smaller
+Activ and GatPoly fill pattern there too. The rtl check pairs registers by
+name; the RTL's reading names a multi-dimensional array or a synchronizer's
+stage array as one vector, and synthesis each bit with its indices, so these
+registers went unpaired and every difference came through them. They are listed
+under ``[[retimed]]``, and eqcheck proves the routed netlist equal to the RTL
+(``make equiv``). Both fixes were checked by runs of those two checks alone
+(below); no whole run has followed them.
