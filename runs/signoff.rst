@@ -197,5 +197,19 @@ name; the RTL's reading names a multi-dimensional array or a synchronizer's
 stage array as one vector, and synthesis each bit with its indices, so these
 registers went unpaired and every difference came through them. They are listed
 under ``[[retimed]]``, and eqcheck proves the routed netlist equal to the RTL
-(``make equiv``). Both fixes were checked by runs of those two checks alone
-(below); no whole run has followed them.
+(``make equiv``). Both fixes were checked by runs of those two checks alone on
+the same layout, and no whole run has followed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - drc, on the GDS with device fill in the PHY stand-ins
+     - PASS, 3 of 3 items
+     - 47 min
+   * - rtl, with the register names under ``[[retimed]]``
+     - PASS, 7 of 7 items; 1,126 of 43,669 compare points rest on 20,000
+       random cycles
+     - 19 min
