@@ -196,7 +196,7 @@ Activ and GatPoly fill pattern there too. The rtl check pairs registers by
 name; the RTL's reading names a multi-dimensional array or a synchronizer's
 stage array as one vector, and synthesis each bit with its indices, so these
 registers went unpaired and every difference came through them. They are listed
-under ``[[retimed]]``, and eqcheck proves the routed netlist equal to the RTL
+under ``[[retimed]]``, and the equivalence checker proves the routed netlist equal to the RTL
 (``make equiv``). Both fixes were checked by runs of those two checks alone on
 the same layout, and no whole run has followed them:
 

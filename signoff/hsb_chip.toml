@@ -182,7 +182,7 @@ registers = [
     "u_core.u_clock_reset.u_sync_rx_control.stage*", "u_core.u_clock_reset.rx_control*",
     "u_core.u_clock_reset.decoder_release", "*.u_reset_*.release_q", "*.back_format*",
 ]
-reason = "not moved but named apart: synthesis names each bit of a multi-dimensional array, of a wrapper's stage array and of a register that a port or wire renames by the array and its indices, where the check's reading names the flattened vector or the wire; eqcheck proves the routed netlist equal to the RTL register by register (make equiv)"
+reason = "not moved but named apart: synthesis names each bit of a multi-dimensional array, of a wrapper's stage array and of a register that a port or wire renames by the array and its indices, where the check's reading names the flattened vector or the wire; the equivalence checker proves the routed netlist equal to the RTL register by register (make equiv)"
 
 [[inserted]]
 hold = { scan_en = 0 }
