@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 """Write the testbench task that reads every scan flip-flop's Q by its name.
 
-usage: tests/scan/chain_probes.py CHAINS.txt PROBES.svh
+usage: tests/scan/chain_probes.py CHAIN_MAP.csv PROBES.svh
 
 The task sample_chains() stores the Q pin of the flip-flop at position p of
 chain c in captured[c][p - 1], reaching it through the netlist instance dut.
 """
 
+import csv
 import re
 import sys
 from pathlib import Path
 
 SIMPLE = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
+COLUMNS = ["chain", "scan_in_pad", "scan_in_port", "scan_out_pad", "scan_out_port", "group_order",
+           "length", "position", "kind", "instance", "cell", "group", "subtree", "edge"]
 
 
 def reference(name):
@@ -27,19 +30,22 @@ def main():
              "task automatic sample_chains();"]
     count = 0
     try:
-        text_lines = Path(chain_map).read_text().splitlines()
+        with open(chain_map, newline="") as file:
+            rows = list(csv.reader(file))
     except OSError as error:
         sys.exit(f"{chain_map}: {error.strerror}")
-    for number, text in enumerate(text_lines, 1):
-        if not text.strip() or text.startswith("#"):
+    if not rows or rows[0] != COLUMNS:
+        sys.exit(f"{chain_map}: the first line does not name the columns {','.join(COLUMNS)}")
+    for number, fields in enumerate(rows[1:], 2):
+        if len(fields) != len(COLUMNS):
+            sys.exit(f"{chain_map}:{number}: expected {len(COLUMNS)} fields: {','.join(fields)}")
+        row = dict(zip(COLUMNS, fields))
+        if row["kind"] == "lockup":
             continue
-        fields = text.split()
-        if len(fields) != 6:
-            sys.exit(f"{chain_map}:{number}: expected six fields: {text}")
-        chain, position, name = fields[:3]
-        if position == "-":
-            continue
-        lines.append(f"  captured[{int(chain)}][{int(position) - 1}] = dut.{reference(name)}.Q;")
+        if row["kind"] != "flop":
+            sys.exit(f"{chain_map}:{number}: kind {row['kind']} is neither flop nor lockup")
+        chain, position = int(row["chain"]), int(row["position"])
+        lines.append(f"  captured[{chain}][{position - 1}] = dut.{reference(row['instance'])}.Q;")
         count += 1
     if count == 0:
         sys.exit(f"{chain_map}: no flip-flops")

@@ -119,6 +119,7 @@ module scan_capture_tb;
     end
 
     failed += check_groups();
+    failed += check_conditions();
 
     if (failed == 0)
       $display("result: pass");

@@ -4,42 +4,75 @@ package scan_chain_pkg;
   localparam int MARKER_BITS = 32;
   localparam logic [MARKER_BITS-1:0] MARKER = 32'hE4C1_7A93;
 
+  localparam string MAP_COLUMNS = {"chain,scan_in_pad,scan_in_port,scan_out_pad,scan_out_port,group_order,",
+                                    "length,position,kind,instance,cell,group,subtree,edge"};
+  localparam int MAP_FIELDS = 14;
+
   int chain_length [CHAINS];
   int chain_group [CHAINS][$];
 
-  // Flip-flop lines must be numbered 1, 2, 3 ... in each chain. A map that
-  // skips or repeats a position is refused rather than counted.
+  function automatic string without_line_end(string line);
+    int last = line.len() - 1;
+    while (last >= 0 && (line[last] == "\n" || line[last] == "\r"))
+      last--;
+    return line.substr(0, last);
+  endfunction
+
+  function automatic void split_fields(string line, ref string fields [$]);
+    int start = 0;
+    fields.delete();
+    for (int index = 0; index <= line.len(); index++)
+      if (index == line.len() || line[index] == ",") begin
+        fields.push_back(line.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
+
+  // Flip-flop rows must be numbered 1, 2, 3 ... in each chain and end at the
+  // chain's length. A map that skips or repeats a position, or that joins a
+  // chain to other pins than the testbench drives and reads, is refused
+  // rather than counted.
   function automatic void read_chain_map(string path);
     int file;
     string line;
+    string fields [$];
     int chain;
-    string position;
-    string name;
-    string group;
+    int listed_length [CHAINS];
 
     file = $fopen(path, "r");
     if (file == 0)
       $fatal(1, "chain map %s cannot be read", path);
+    if (!$fgets(line, file) || without_line_end(line) != MAP_COLUMNS)
+      $fatal(1, "chain map %s: the first line does not name the columns %s", path, MAP_COLUMNS);
     chain_length = '{default: 0};
+    listed_length = '{default: -1};
     for (chain = 0; chain < CHAINS; chain++)
       chain_group[chain].delete();
     while ($fgets(line, file)) begin
-      if (line.len() == 0 || line[0] == "#" || line == "\n")
-        continue;
-      if ($sscanf(line, "%d %s %s %s", chain, position, name, group) != 4 || chain < 0 || chain >= CHAINS)
+      line = without_line_end(line);
+      split_fields(line, fields);
+      if (fields.size() != MAP_FIELDS || $sscanf(fields[0], "%d", chain) != 1 || chain < 0 || chain >= CHAINS)
         $fatal(1, "chain map line not understood: %s", line);
-      if (position == "-")
+      if (fields[2] != $sformatf("scan_in[%0d]", chain) || fields[4] != $sformatf("scan_out[%0d]", chain))
+        $fatal(1, "chain map: chain %0d runs from %s to %s", chain, fields[2], fields[4]);
+      listed_length[chain] = fields[6].atoi();
+      if (fields[8] == "lockup")
         continue;
-      if (position.atoi() != chain_length[chain] + 1)
-        $fatal(1, "chain map: chain %0d position %s follows %0d", chain, position, chain_length[chain]);
+      if (fields[8] != "flop")
+        $fatal(1, "chain map line of kind %s: %s", fields[8], line);
+      if (fields[7].atoi() != chain_length[chain] + 1)
+        $fatal(1, "chain map: chain %0d position %s follows %0d", chain, fields[7], chain_length[chain]);
       chain_length[chain]++;
-      chain_group[chain].push_back(group.atoi());
+      chain_group[chain].push_back(fields[11].atoi());
     end
     $fclose(file);
 
     for (chain = 0; chain < CHAINS; chain++)
       if (chain_length[chain] == 0)
         $fatal(1, "chain map: chain %0d is empty", chain);
+      else if (chain_length[chain] != listed_length[chain])
+        $fatal(1, "chain map: chain %0d lists %0d flip-flops, but gives its length as %0d", chain,
+               chain_length[chain], listed_length[chain]);
   endfunction
 
   function automatic int longest_chain();

@@ -62,9 +62,48 @@
   int shift_edge = -1;
   int shift_edges = 0;
 
+  // rx_locked at the RX PHY model and spi_cs_n behind its pad, at every
+  // test_clk period and at every change between
+  int condition_samples = 0;
+  int rx_locked_faults = 0;
+  int spi_cs_n_faults = 0;
+
+  task automatic sample_conditions();
+    condition_samples++;
+    rx_locked_faults += dut.u_rx_phy.rx_locked !== 1'b0;
+    spi_cs_n_faults += dut.u_pad_spi_cs_n.p2c !== 1'b1;
+  endtask
+
+  always @(dut.u_rx_phy.rx_locked or dut.u_pad_spi_cs_n.p2c)
+    if ($time > 0)
+      sample_conditions();
+
+  function automatic int check_conditions();
+    int failed = 0;
+    if (condition_samples == 0) begin
+      $display("test conditions: never sampled: FAIL");
+      return 1;
+    end
+    if (rx_locked_faults == 0) begin
+      $display("rx_locked: low in all %0d samples: pass", condition_samples);
+    end else begin
+      $display("rx_locked: not low in %0d of %0d samples: FAIL", rx_locked_faults, condition_samples);
+      failed++;
+    end
+    if (spi_cs_n_faults == 0) begin
+      $display("spi_cs_n: high at the pad's core side in all %0d samples: pass", condition_samples);
+    end else begin
+      $display("spi_cs_n: not high at the pad's core side in %0d of %0d samples: FAIL", spi_cs_n_faults,
+               condition_samples);
+      failed++;
+    end
+    return failed;
+  endfunction
+
   // one test_clk period of 20 ns; pins change in the low phase, 5 ns before the rising edge
   task automatic tick();
     #5;
+    sample_conditions();
     if (scan_en) begin
       shift_edge++;
       shift_edges++;

@@ -65,6 +65,7 @@ module scan_shift_tb;
     end
 
     failed += check_groups();
+    failed += check_conditions();
 
     if (failed == 0)
       $display("result: pass");

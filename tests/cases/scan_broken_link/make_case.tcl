@@ -6,20 +6,24 @@ set previous ""
 set middle 700
 set bypassed ""
 set chain_map [open $::env(CHAIN_MAP)]
+gets $chain_map header
+set columns [split $header ,]
 while {[gets $chain_map line] >= 0} {
-    if {[string match #* $line]} continue
-    lassign [regexp -all -inline {\S+} $line] chain position name
-    if {$chain != 3} continue
-    if {$position eq "-"} {
+    set row {}
+    foreach column $columns value [split $line ,] {
+        dict set row $column $value
+    }
+    if {[dict get $row chain] != 3} continue
+    if {[dict get $row kind] eq "lockup"} {
         set previous ""
         continue
     }
-    if {$previous ne "" && $position > $middle} {
+    if {$previous ne "" && [dict get $row position] > $middle} {
         set bypassed $previous
-        set follower $name
+        set follower [dict get $row instance]
         break
     }
-    set previous $name
+    set previous [dict get $row instance]
 }
 close $chain_map
 if {$bypassed eq ""} { error "chain 3 has no pair of neighbours past position $middle" }

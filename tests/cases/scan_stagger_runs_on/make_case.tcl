@@ -1,63 +1,61 @@
 read_db $::env(SIM_DB)
 set block [ord::get_db_block]
 
+# first cell behind a net that is not a buffer, delay cell or inverter, with
+# the inversions on the way
+proc source_of {net} {
+    set inversions 0
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_inv_} $master]} {
+            incr inversions
+        } elseif {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+            return [list $cell $inversions]
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return [list NULL $inversions]
+}
+
 set counter [lmap inst [$block getInsts] {
     expr {[string match u_core.u_clock_reset.stagger* [$inst getName]] ? $inst : [continue]}
 }]
 if {[llength $counter] != 2} { error "expected two stagger flip-flops, found [llength $counter]" }
 
-set state_nets [lmap inst $counter { [$inst findITerm Q] getNet }]
-set input_sets {}
+# Each next-state gate takes scan_en, or its inverse, as the hold term. The
+# routed layout feeds the two gates from different branches of scan_en's
+# buffer tree, so each gate's term is traced to the scan_en pad on its own
+# and tied to the value that scan_en high gives there.
+set tie_high_net ""
+set tie_low_net ""
+set tied {}
 foreach inst $counter {
-    set driver [[[$inst findITerm D] getNet] getFirstOutput]
-    lappend drivers [$driver getInst]
-    lappend input_sets [lmap iterm [[$driver getInst] getITerms] {
-        expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
-    }]
-}
-
-# the hold term is the one input that both next-state gates share and that is
-# not the count itself
-set hold [lmap net [lindex $input_sets 0] {
-    expr {$net in [lindex $input_sets 1] && $net ni $state_nets ? $net : [continue]}
-}]
-if {[llength $hold] != 1} { error "no single hold term between the stagger next-state gates" }
-
-# synthesis gives the hold term as scan_en or as its inverse: trace it back
-# through buffers and inverters to the scan_en pad, and tie it to the value
-# that scan_en high gives, so that the counter counts on every pulse
-set net $hold
-set inverted 0
-set source ""
-for {set step 0} {$step < 64} {incr step} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
-    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-        set net [[$cell findITerm A] getNet]
-    } elseif {[regexp {^sg13g2_inv_} $master]} {
-        set inverted [expr {!$inverted}]
-        set net [[$cell findITerm A] getNet]
-    } else {
-        set source [$cell getName]
-        break
-    }
-}
-if {![string match *scan_en* $source]} { error "the hold term does not come from the scan_en pad (found '$source')" }
-set tie_master [expr {$inverted ? "sg13g2_tielo" : "sg13g2_tiehi"}]
-set tie_pin [expr {$inverted ? "L_LO" : "L_HI"}]
-set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] case_stagger_tie]
-set tie_net [odb::dbNet_create $block case_stagger_tie]
-[$tie findITerm $tie_pin] connect $tie_net
-foreach inst $drivers {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] eq $hold} {
-            $iterm disconnect
-            $iterm connect $tie_net
+    lassign [source_of [[$inst findITerm D] getNet]] gate
+    if {$gate eq "NULL"} { error "[$inst getName]: D has no next-state gate" }
+    set terms {}
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [source_of [$iterm getNet]] source inversions
+        if {$source ne "NULL" && [string match *scan_en* [$source getName]]} {
+            lappend terms $iterm $inversions
         }
     }
+    if {[llength $terms] != 2} { error "[$gate getName] has [expr {[llength $terms] / 2}] inputs from the scan_en pad, not one" }
+    lassign $terms iterm inversions
+    set value [expr {$inversions % 2 ? "low" : "high"}]
+    set tie_net [set tie_${value}_net]
+    if {$tie_net eq ""} {
+        set master [expr {$value eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] case_stagger_tie_$value]
+        set tie_net [odb::dbNet_create $block case_stagger_tie_$value]
+        [$tie findITerm [expr {$value eq "low" ? "L_LO" : "L_HI"}]] connect $tie_net
+        set tie_${value}_net $tie_net
+    }
+    $iterm disconnect
+    $iterm connect $tie_net
+    lappend tied "[$gate getName] [[$iterm getMTerm] getName] $value"
 }
-puts "hold term [$hold getName] ([expr {$inverted ? "inverted " : ""}]scan_en) tied to $tie_master at [lmap inst $drivers { $inst getName }]"
+puts "hold term tied at [join $tied {, }]"
 
 write_verilog $::env(CASE_NETLIST)
