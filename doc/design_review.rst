@@ -173,3 +173,176 @@ that covers it.
        between them.
      - global-route overflow of the trial route at placement; floorplan check
        (channels, orientation, clock roots)
+
+Review of the changes after the floorplan revision
+--------------------------------------------------
+
+After routing, register stages were added to the SRAM row crossings and to the
+paths that missed setup, the core reset was given a release register beside
+each unit, and the packetizer's CRC share was registered. These changes, and
+the falling-edge SRAM input registers of R-4, were worked through case by case
+against the interface specification and the specification. The RTL and the
+unit testbenches were read, and the unit testbenches of mbist, spi_regs,
+packetizer, line_buffer, pixel_lane and clock_reset were run (seed 1, all
+pass). Timing figures are from a sign-off run restricted to the slack check on
+the current routed layout, and throughput and latency are from the workload run
+of the whole sign-off on the RTL of commit "Shift groups rebalanced after the
+register stages", which contains all of these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 31 8 24 18
+
+   * - id
+     - change
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-6
+     - configuration registered at the lanes; matrix load enables from
+       registers
+     - A setting that changes a few cycles after the first pair of a frame has
+       entered a lane is applied to that frame, although a change must take
+       effect at the first pixel of the next frame. Every stage takes its
+       values from the configuration inputs when the frame's first pixel
+       reaches it, so each setting has its own window. Measured after the
+       first pair is accepted, the window is 0 to 4 cycles for the format, 0 to
+       5 for a matrix coefficient, 0 to 2 for the input offsets and 0 to 6 for
+       the output offsets. With the lane RTL as it was before the register
+       stages the windows were 0 to 4, 0 to 4, 0 to 3 and 0 to 6 cycles, so the
+       changes only moved them.
+     - weakness
+     - pixel_lane keeps a frame copy of every setting (frame_format,
+       frame_chroma, frame_offset_y, frame_offset_c, frame_matrix and
+       frame_offset_out). The copy is loaded from the boundary registers by
+       frame_start, a register set when the first pair of a frame (bits 48 and
+       49) is accepted, so it holds the values those registers took at the
+       accepting edge. Loading it at that edge would miss a write that lands
+       just before it, which pixel_lane_tb makes. The window, chroma and matrix
+       stages load from the copy at their previous points, matrix_identity
+       comes from the copied format, and back_format was removed. The pipeline
+       length is unchanged, and the matrix register still loads from registers
+       through one multiplexer.
+     - unit test review_lane_settings_tb, which failed on the earlier RTL (21
+       of 68 frames differ) and passes now with seeds 1, 2, 3, 7, 11 and 42
+       (no frame differs). pixel_lane_tb (seeds 1 and 2) covers a write just
+       before a frame's first pair. The bench's mid-frame settings run writes
+       at line 8, far outside the window.
+   * - R-7
+     - core reset release stages
+     - The case is a request that meets the release, for example a unit that
+       leaves reset a cycle after its neighbour. Every stage samples core_rst_n
+       on the core clock, so in the RTL all units leave reset on the same edge.
+       In the layout the release is a timed recovery path, with a worst slack
+       of 0.565 ns at the slow corner (u_reset_lane1 to lane 1's window). A
+       unit released a cycle late would still see idle inputs. The receive-path
+       request is high from reset, so the video and audio FIFOs hold no word
+       until the core side has acknowledged, which takes at least three core
+       and three character cycles. line_avail and samples_due are low, and
+       bist_start is a register pulse that needs at least four core cycles
+       after the register file's release. An SPI request raised during the
+       reset keeps its level until the core side acknowledges, so a write
+       taken then lands after the release.
+     - no fault
+     - none
+     - bench runs resets and spi (an access in the first frame after reset);
+       recovery in the restricted slack run. No test forces a one-cycle
+       stagger between units, so that case rests on the reasoning above.
+   * - R-8
+     - SPI read mux stages in the register file
+     - A read request leaves the SPI side at the address byte's last SCLK edge
+       (edge 16). reg_read follows at most four core edges later, and
+       reg_read_data is loaded three edges after reg_read. That gives at most
+       7 core cycles (45.6 ns), plus at most 40 ns under the max-delay bound to
+       read_shift, against the capture at edge 24, 320 ns after edge 16. The
+       value is taken two cycles after reg_read, which lies between the
+       address byte's last bit and the data as required. reg_read_data changes
+       only when a read completes, so nothing toggles at the capture edge.
+       Every address reads the same word as before the change, and an unused
+       one reads 0.
+     - no fault
+     - none
+     - unit test spi_regs_tb (read-data timing check, every register); bench
+       run spi (back-to-back reads); the max-delay paths meet with 3.19 ns in
+       the route stage's final timing report
+   * - R-9
+     - BIST compare stage
+     - The read word's signature share is the parity of the word under fixed
+       taps, which equals shifting the word into a zero register because the
+       analyser is linear. The compare result, the address and the share are
+       registered from the same read word, and the results take them together
+       a cycle later. The fault-free signatures were computed independently
+       from the March C- sequence and the analyser in the interface
+       specification, with 3,840 reads a macro. The results are 0x51DF for the
+       48-bit and 0x492B for the 32-bit macros, the values that mbist_tb read
+       from all 17 macros of the RTL. The run took 7,703 cycles against about
+       7,700.
+     - no fault
+     - none
+     - unit test mbist_tb (signatures, flags and first addresses under
+       faults); bench run bist (signatures against the model)
+   * - R-10
+     - CRC share stage in the packetizer
+     - The CRC is linear, so the shifted old CRC XORed with the registered
+       share equals the direct update. The trailer waits until both stages are
+       empty, and the preset in the header state cannot meet a pending share.
+       Each packet takes one more cycle, which is about three cycles in a line
+       period of 1,730 cycles with one line packet of about 1,283 cycles and
+       the audio packets. The workload run measured 227.29 Mpixel/s (limit
+       227.0, the source itself delivers 227.29) and a latency 62.6 cycles
+       below one line period (limit 21 cycles above it).
+     - no fault
+     - none
+     - unit test packetizer_tb (fails when the trailer does not wait for the
+       second stage); bench run workload
+   * - R-11
+     - bank write select in its own stage, per-strip read selects, BIST bus
+       registered per bank
+     - A write reaches its macro one cycle after a read issued with it. The
+       hardest case is a line of one word read at once. Its write is decided
+       in cycle c and reaches the macro at edge c + 4. The line enters the slot
+       queue at c + 1 and is at the head at c + 2 at the earliest, so its read
+       reaches the macro at edge c + 5 or later. A write into a slot that a
+       read has just released is issued after the last read and therefore
+       lands after it. On BIST entry the bank's busy output covers the request
+       and write stages and the macro enables, and the last functional access
+       reaches its macro at least three cycles before bist_en.
+     - no fault
+     - none
+     - assertions writer_apart_from_reader, write_apart_from_read and
+       bist_enable_quiet; unit test line_buffer_tb; bench runs limits and bist.
+       No test aims at the one-word line read at once.
+   * - R-12
+     - falling-edge SRAM input registers
+     - At the fast corner the worst hold slack at the macro pins is 3.168 ns
+       (line macro 2, A_BIST_DIN[23]), over 1,942 timed macro pins, and
+       2.828 ns into the falling-edge registers. The half cycle costs setup
+       instead. The worst setup slack at the macro pins is 0.296 ns at the slow
+       corner (A_MEN of line macro 2), and 0.451 ns into the falling-edge
+       registers (bist_din).
+     - no fault
+     - none
+     - restricted slack run, functional and BIST modes at three corners
+   * - R-13
+     - falling-edge SRAM input registers
+     - A_BIST_EN has no timing arc in the kit's Liberty, so static timing does
+       not check its path from bist_en_pin. It is safe only because no access
+       is made in the cycle before or after bist_en changes.
+     - weakness
+     - No RTL change. The verification notes should name this pin as checked
+       by the quiet-cycle rule alone.
+     - wrapper assertion bist_enable_quiet in every simulation with the
+       wrappers; bench run bist
+
+The following cases were not analysed. A test_mode or scan_en change in
+mid-traffic was left out, because both are static within a mode. The scan
+consequence of the test-mode gate of men, bist_men and bist_en standing ahead of
+its falling-edge register, which is in a scan chain, was not followed. An
+audio_enable or single_lane change in mid-traffic was also left out, because
+both are to stay static while traffic runs. The receive-path reset in mid-line
+was analysed only by reasoning. Pairs of the aborted line that are still in the
+lanes can reach the writer after rx_held falls, because the lanes are longer
+than the shortest hold. The writer opens a line for them only at a first pair,
+and a line cut there gives up its slot to the next frame's first line. This
+case is covered by the bench run reset_sweep.

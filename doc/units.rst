@@ -129,6 +129,14 @@ The two lanes run in lockstep: both take every pair that video_cdc offers, and
 video_cdc's rd_ready is lane 0's in_ready. After a last pair a lane holds
 in_ready low for two cycles while its filter window flushes.
 
+Each lane keeps one copy of its format, matrix, input and output offsets and
+chroma filter taps for every frame. The copy holds the values that the boundary
+registers took at the edge that accepts the frame's first pair (bits 48 and 49
+set), and every stage loads it as the frame's first pixel reaches that stage.
+A change that reaches the boundary registers later is therefore applied from
+the next frame on. Until the first frame after reset the copy follows the
+boundary registers.
+
 A lane's conversion registers the three operands once more on the back
 subtree's clock, next to the multipliers, before the product stage. A lane gives
 the pixels of a pair 10 cycles after it takes the pair.
