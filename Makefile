@@ -89,3 +89,4 @@ include flow/finish.mk
 include flow/budgets.mk
 include flow/check_route.mk
 include flow/signoff.mk
+include flow/handoff.mk tools/handoff.mk
