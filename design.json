@@ -79,6 +79,7 @@
     "top": "hsb_tb",
     "files": [
       "tb/hsb_phy_feed_pkg.sv",
+      "tb/hsb_sram_fault_pkg.sv",
       "tb/hsb_hdmi_pkg.sv",
       "tb/hsb_model_pkg.sv",
       "tb/hsb_tb.sv"
