@@ -283,7 +283,7 @@ word is sent first. Packets follow each other without gaps while tx_ready is hig
      - pixels in the line
      - samples in the packet
    * - 35
-     - first line of a frame
+     - first line of a frame: 1 in the packet of line number 0, else 0
      - 0
    * - 34:32
      - 0
@@ -334,7 +334,8 @@ The audio is muted after reset, after each change of N, CTS by more than 1/64,
 channel count or the audio InfoFrame's sample frequency field, and while memory
 BIST runs. Muting flushes the buffer and stops audio packets. Audio is unmuted
 once the buffer holds 256 samples. A buffer that overflows flushes and mutes too.
-Each flush is counted in AUDIO_FLUSHES.
+Each flush is counted in AUDIO_FLUSHES. An ACR packet with the last N and a CTS
+within 1/64 of the last one changes nothing, however often it is repeated.
 
 SPI protocol
 ------------
@@ -371,106 +372,27 @@ Registers
 registers are status. W1C bits are cleared by writing a one. Counters saturate at
 their maximum and are cleared by a write of any value.
 
-.. list-table::
-   :header-rows: 1
+In the table, WC marks a counter and WO the BIST start bit, which reads 0. The
+domain is the clock of the register that holds or produces the field, and for a
+field from another clock the crossing that brings it into clk_core. A reset value
+marked live is the one its register takes at reset, and the field follows the
+PHYs a few cycles later. The table and the machine-readable map that the
+testbench reads (doc/registers.csv) are written by scripts/regmap from
+doc/registers.toml.
 
-   * - address
-     - name
-     - access
-     - bits and reset value
-   * - 0x00
-     - ID
-     - RO
-     - 0x4853_4201
-   * - 0x01
-     - CONTROL
-     - RW
-     - [0] rx_enable (1), [1] tx_enable (1), [2] rx_reset (0), [3]
-       single_lane (0), [4] audio_enable (1)
-   * - 0x02
-     - STATUS
-     - RO, W1C
-     - [0] rx_locked, [1] link_up, [2] rx_in_reset, [3] audio_muted, [4]
-       too_fast (W1C, sticky), [5] bist_busy, [6] bist_done, [7] bist_pass,
-       [9:8] colour format in use (1 RGB, 2 YCbCr 4:4:4, 3 YCbCr 4:2:2), [12:10]
-       audio channel count less one, [15:13] audio InfoFrame sample frequency
-       field
-   * - 0x03
-     - VIDEO_FORMAT
-     - RW
-     - [1:0] 0 from the AVI InfoFrame (0), 1 RGB, 2 YCbCr 4:4:4, 3 YCbCr 4:2:2
-   * - 0x04
-     - LINES_SENT
-     - RO counter
-     - [31:0] line packets sent
-   * - 0x05
-     - DROP_OVERRUN
-     - RO counter
-     - [15:0] lines dropped because no line slot was free
-   * - 0x06
-     - DROP_LONG
-     - RO counter
-     - [15:0] lines dropped for more than 2,560 pixels
-   * - 0x07
-     - DROP_RATE
-     - RO counter
-     - [15:0] lines dropped because the source was too fast for the lanes
-   * - 0x08
-     - BCH_CORRECTED
-     - RO counter
-     - [15:0] headers and subpackets corrected
-   * - 0x09
-     - BCH_UNCORRECTABLE
-     - RO counter
-     - [15:0] packets dropped for uncorrectable errors
-   * - 0x0A
-     - ACR_N
-     - RO
-     - [19:0] N of the last ACR packet
-   * - 0x0B
-     - ACR_CTS
-     - RO
-     - [19:0] CTS of the last ACR packet
-   * - 0x0C
-     - AUDIO_FLUSHES
-     - RO counter
-     - [15:0] audio buffer flushes
-   * - 0x0D
-     - NCO_INCREMENT
-     - RO
-     - [31:0] current NCO increment
-   * - 0x0E
-     - LAST_LINE
-     - RO
-     - [11:0] pixels in the last whole line, [27:16] lines in the last frame
-   * - 0x10 to 0x18
-     - MATRIX0 to MATRIX8
-     - RW
-     - [15:0] m[r][j] at address 0x10 + 3r + j
-   * - 0x19
-     - OFFSET_IN
-     - RW
-     - [11:0] offset_y (256), [27:16] offset_c (2048)
-   * - 0x1A to 0x1C
-     - OFFSET_OUT_R, _G, _B
-     - RW
-     - [9:0] offset_out (0)
-   * - 0x1D
-     - CHROMA_FILTER
-     - RW
-     - [7:0] c0 (-8), [15:8] c1 (72)
-   * - 0x20
-     - BIST_CONTROL
-     - RW
-     - [0] start: writing 1 starts a run, reads 0
-   * - 0x21
-     - BIST_RESULT
-     - RO
-     - [16:0] fail flag of each macro (0 to 14 line buffer, 15 and 16 audio)
-   * - 0x30 to 0x40
-     - BIST_MACRO0 to 16
-     - RO
-     - [15:0] signature, [23:16] first failing address, [24] fail
+.. include:: registers_table.rst
+
+CONTROL.single_lane is meant to be changed while no video arrives, or while the
+receive path is held in reset by CONTROL.rx_reset. A change while lines arrive
+leaves the line in progress and the next line undefined. Either can be sent with
+wrong pixels and a wrong pixel count, or be lost. The lines after them are whole.
+
+LAST_LINE's line count is taken when the first line of the next frame arrives.
+After a receive-path reset in mid-frame it counts the lines of the cut frame
+whose first pixel pair reached the line buffer. That is the number of the frame's
+lines whose first pixel arrived before the reset, or one less, depending on where
+the cut line's first pair was in the decoder and the pixel lanes when the reset
+began.
 
 Memory BIST
 -----------
@@ -487,8 +409,39 @@ order: solid (P(a) = 0), address in data (P(a) = the address repeated, {6{a}} or
    up-or-down (w P); up (r P, w ~P); up (r ~P, w P);
    down (r P, w ~P); down (r ~P, w P); up-or-down (r P)
 
-Both up-or-down elements run upwards. Every read is compared with its expected
-word. The first miscompare of a macro stores its address and sets its fail flag.
+Both up-or-down elements run upwards. Each r or w step is one access on the
+macro's BIST port, one a cycle, with A_BIST_BM tied high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - A_BIST_EN
+     - A_BIST_MEN
+     - A_BIST_WEN
+     - A_BIST_REN
+     - A_MEN
+     - macro operation
+   * - w
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - write
+   * - r
+     - 1
+     - 1
+     - 0
+     - 1
+     - 0
+     - read
+
+No other operation, and no write-through (A_BIST_WEN and A_BIST_REN both high)
+in particular, is issued while A_BIST_EN is high. A_BIST_EN rises before the
+first step and falls after the last with A_MEN and A_BIST_MEN low in the cycle
+before and the cycle after the change, as the macro's datasheet requires.
+Every read is compared with its expected word. The first miscompare of a macro stores its address and sets its fail flag.
 Every read word of a macro, compared or not, is shifted into the macro's 16-bit
 signature register, from its bit W-1 down to bit 0, one bit a step, as in the
 signature analyser of the reference on RAM tests (feedback from register stages

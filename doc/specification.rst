@@ -65,6 +65,14 @@ Mpixel/s) and carry 2560x1440 at 60 Hz. Register CONTROL.single_lane runs lane 0
 alone, which serves up to 1920x1080 at 60 Hz (153.6 Mpixel/s) and lets lane 1
 stop.
 
+The line buffer offers the words of a line to the packetizer only after the
+packetizer has started that line's packet, and offers none between a line's last
+word and the next start. The packetizer's word_ready in that gap is therefore
+free, and no port of the chip depends on it. The ACR crossing's source side is
+reset only with its core side, so the word it holds never changes while its
+request is raised, and a repeated delivery of that word is the same ACR packet
+again.
+
 Rates and latency
 -----------------
 

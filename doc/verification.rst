@@ -18,6 +18,22 @@ after conversion, sequence numbers and order, and for audio whole frames of
 consecutive source samples. Each run ends with BENCH PASS or BENCH FAIL and has
 a watchdog.
 
+The SRAMs run on the project's own model (tb/models/hsb_sram_model.sv), in the
+testbench and in the sign-off's gate-level runs. It was written from the
+macros' datasheet and behaves as the kit's functional model in every
+operation: A_BIST_EN selects the BIST port, clock included, and the macro
+reads, writes under the bit mask, or writes through, returning the word as
+written. The model testbench (tb/models/hsb_sram_model_tb.sv, sources in
+tb/models/hsb_sram_model.f) compares the two models on about 41,500 cycles of
+random accesses to both ports and then checks an injected fault. No make target
+runs it yet. The model takes a stuck-at fault (macro, address range, bit and
+value) from the SRAM fault package, which the testbench sets, and the macro is
+chosen by a part of its instance name. Once the testbench has enabled the pin
+checks after the chip reset (in the bist run), the model stops the run with an
+error on any BIST-port access other than the two operations of the interface
+specification (Memory BIST), on an enabled functional port while A_BIST_EN is
+high, and on an access in the cycle before or after A_BIST_EN changes.
+
 .. list-table::
    :header-rows: 1
 
@@ -31,13 +47,16 @@ a watchdog.
    * - formats
      - RGB, YCbCr 4:4:4 and 4:2:2 (chroma ramps), by AVI InfoFrame and by
        VIDEO_FORMAT, conversion settings written in mid-frame, InfoFrames with
-       a bad checksum or of other types
+       a bad checksum or of other types, CONTROL.single_lane written in
+       mid-line directly (the two undefined lines are counted in LINES_SENT but
+       not compared) and under CONTROL.rx_reset
    * - errors
      - BCH-corrected and uncorrectable errors, odd and even lane skew with a
        random lock phase, CTL 11 preambles, odd line widths
    * - audio
      - ACR at 44.1, 48 and 192 kHz with small N, rate changes, CTS drift,
-       audio_enable low, non-TERC4 characters in an island
+       audio_enable low, non-TERC4 characters in an island, the same ACR in
+       every line (no flush) and a new N (one flush)
    * - limits
      - tx_ready held low past a line, a line of more than 2,560 pixels, a
        source too fast for one lane, stalls with 2,560-pixel lines through
@@ -48,10 +67,16 @@ a watchdog.
        an access in the first frame after reset
    * - bist
      - BIST started in mid-traffic, every signature against the model, traffic
-       and audio afterwards, a reset after BIST
+       and audio afterwards, then a second run with bit 21 of line macro 4
+       stuck at 1 at addresses 0x5A and 0x5B, in which macro 4 alone must fail
+       with first failing address 0x5A and the signature that the model gives
+       for that fault (a later miscompare follows at 0x5B), while every other
+       macro passes with its good signature, and a reset after BIST
    * - resets, reset_sweep
      - each reset alone and all together at their minimum lengths, an access in
        the first cycle after each, the receive-path reset swept over a transfer
+       and over the start of a line, with LAST_LINE's line count of every cut
+       frame against the interface specification's bounds
    * - random (two seeds)
      - a random mix of the above
 
@@ -64,8 +89,11 @@ The sign-off's mutant check on the RTL of commit "Shift groups rebalanced after
 the register stages" catches 26 of 30 mutants and 17 of 20 control mutants.
 Two further mutants and one further control mutant were proved equivalent. The
 check judges a mutant by the chip testbench alone, so a mutant that only a unit
-testbench catches still counts as a survivor there. The survivors and why they
-stay:
+testbench catches still counts as a survivor there. In a later run of the
+mutant check alone, after the stuck-bit run and the SRAM model's pin checks
+were added, the bist run caught mutants 4 and 92. That run's totals are not
+given here, because RTL edits made in between moved part of the draw. The
+survivors of the first run and why they stay, or what catches them now:
 
 .. list-table::
    :header-rows: 1
@@ -75,50 +103,92 @@ stay:
      - reason
    * - 4
      - BIST read enable of line macro 5 stuck high
-     - only adds a write-through during BIST writes
+     - caught now by the bist run: the write-through that it adds to every BIST
+       write stops the run at the SRAM model's pin check
    * - 18
      - video FIFO read in the first held cycle of a receive-path reset
-     - not equivalent, but no check that the specification supports: it only
-       moves LAST_LINE's line count after a reset in mid-frame
+     - survives. The interface specification (Registers) bounds LAST_LINE's
+       line count after a reset in mid-frame to the lines started before the
+       reset or one less, and the resets and reset_sweep runs check that bound.
+       The extra read needs a word still in the FIFO when the core sees the
+       reset. With the lanes ready, the last word written is read one cycle
+       before the request arrives, so only a stalled one-lane lane leaves one
+       there, and that is never a line's first pair. Runs of the chip
+       testbench with extra stimulus that is not kept put rx_locked low at 96
+       points over the first 24 characters of a line (quarter-character
+       steps, two and one lanes, 1080p and 1440p character rates) and at 96
+       points in 5-character steps over 640-pixel lines at 1440p and
+       1,920-pixel lines at 1080p on one lane. LAST_LINE, STATUS, DROP_RATE
+       and the line packets were the same with and without the mutant.
    * - 24
      - the ACR word crossing keeps dst_valid high for as long as its request is
        seen
-     - the same word arrives again and the tracker compares it with itself, so
-       no change is seen. The source side is reset only by the chip reset,
-       which resets the core side at the same time, so the held word never
-       changes under a raised request.
+     - survives. The specification (Units) states that the crossing's held
+       word never changes while its request is raised, so a repeated delivery
+       is the same ACR packet again, and the interface specification (Audio
+       pacing) that such a packet changes nothing. The audio run checks that
+       an ACR in every line leaves AUDIO_FLUSHES and STATUS.audio_muted alone
+       and that a new N mutes and flushes once. No port can make the held word
+       differ from the delivered one.
    * - 28
      - in one-lane mode a lone odd pixel forms a pair even without the lost flag
-     - a lane in one-lane mode gives every odd pixel after its even one with
-       no other pixel between them, and CONTROL.single_lane is static while
-       traffic runs, so no odd pixel arrives alone. What the line buffer does with one is not specified.
+     - survives. The interface specification (Registers) leaves the line in
+       progress and the next line undefined when CONTROL.single_lane changes
+       while lines arrive, and the formats run checks that the lines after
+       them are whole, and that a change under CONTROL.rx_reset loses nothing
+       else. A lane in one-lane mode gives every odd pixel right after its
+       even one. A lone odd pixel would need single_lane low for less than
+       the lane's 10-cycle pipeline, and an SPI write takes about 2 us.
+       Written in mid-line with 1,920-pixel lines, the mutant gave the same
+       packets as the design.
    * - 92 (control)
      - the fail flag of macro 4 is never set, so its failing address follows
        every miscompare
-     - caught by the BIST unit testbench, whose run "every macro" injects a
-       fault over an address range into all 17 macros at once and checks each
-       fail flag and first failing address. No fault can be injected at chip
-       level.
+     - caught now by the bist run: with the stuck bit in macro 4, BIST_RESULT
+       and BIST_MACRO4 read no fail flag and the failing address 0x5B of the
+       last miscompare. The BIST unit testbench also catches it (run "every
+       macro").
    * - 95 (control)
      - the writer takes the first-line flag from every pair, not only from the
        first pair
-     - every pixel of a line carries the same first-line flag, and a pair of
-       another line reaches an open line only with the lost flag, which ends
-       it. A line with mixed flags is not specified.
+     - survives. The interface specification (Link packets) sets bit 35 in
+       the packet of line number 0 and in no other, and every run compares
+       it. Every pixel of a line carries the first-line flag of its line
+       period, and a pair of another line reaches an open line only with the
+       lost flag, which ends it, so no line has mixed flags. The reset sweeps
+       and the mid-line single_lane writes gave the same packets with and
+       without the mutant.
    * - 105 (control)
      - the packetizer never notes that the last word was taken, so word_ready
        stays high after word_last
-     - the line buffer offers no word between a line's last word and the next
-       line_start, which clears the flag anyway. Whether a source may offer the
-       next line's words earlier is not specified.
+     - survives. The specification (Units) states that the line buffer offers
+       no word between a line's last word and the next start of a packet, so
+       word_ready in that gap is free. No port reaches it, because the reader
+       issues exactly the line's words and the next line_start clears the
+       flag.
+
+A run of the mutant check alone on 25 December 2026, on the RTL of commit "Line
+buffer: bank addresses and reader strip words as packed vectors" with the
+LAST_LINE, ACR and single_lane checks above, caught 26 of 30 mutants and 17 of 20
+control mutants, with two and one proved equivalent. Mutants 18, 24, 28, 95 and
+105 survived it, as the table explains. It also left mutants 8 ('!framed'
+inverted in the logic of lane 0's matrix_start) and 93 (lane 1's product_start
+stuck at 1), both in the pixel lanes' frame copy, which are drawn since the
+frame-copy change and have no answer here yet. A coverage run alone on the same
+RTL and testbench covered 99.19% of lines (1,706 of 1,720) and 97.64% of
+branches (621 of 636).
 
 Unit testbenches in tests/unit (``make unit-tests``) check each unit against its
 own reference, with random stalls and, for the crossing FIFO, a random
 synchronizer delay and a receive-path reset in every cycle of a transfer.
 
-Not covered: three- and six-channel audio, 4:2:2 lines of odd length, a write
-and a hardware update of one register in the same cycle, and a BIST fail (no
-fault can be injected at chip level; the unit testbench covers it).
+Not covered: three- and six-channel audio, 4:2:2 lines of odd length, and a
+write and a hardware update of one register in the same cycle. The contents of
+the two lines that a change of CONTROL.single_lane in traffic leaves undefined
+are not checked, and the change was written only from one lane to two (directly)
+and from two to one (under CONTROL.rx_reset). A write in horizontal blanking
+already spoils the next line. LAST_LINE's line count after a receive-path reset
+is checked against a range of two values, not an exact count.
 
 Scan and reset simulations
 --------------------------
@@ -127,11 +197,12 @@ The scan chains and the reset are checked by gate-level simulation of the
 netlists that the flow produces, in the four-state simulator. The cells run on
 the kit's models without their timing, the SRAMs on the kit's functional models
 and the PHYs on the project's models, fed by the bench's PHY package. The
-placed netlist is written afresh from the placed database on every run
-(``scripts/write_sim_netlist.tcl``, into build/hsb_chip/sim), and the expected
-chains come from the chain map that scan stitching writes. The make rules are
-in ``tools/scan.mk``. They never start a flow stage, so a missing database,
-netlist or chain map fails the checks that need it.
+routed netlist is written afresh from the final routed database (7_route.odb)
+on every run (``scripts/write_sim_netlist.tcl``, into build/hsb_chip/sim), and
+the expected chains come from the chain map traced in that database (see Chain
+map below). The make rules are in ``tools/scan.mk``. They never start a flow
+stage, so a missing database, netlist or chain map fails the checks that need
+it.
 
 .. list-table::
    :header-rows: 1
@@ -142,19 +213,19 @@ netlist or chain map fails the checks that need it.
      - testbench
    * - ``make scan-sim``
      - scan shift
-     - placed
+     - routed
      - ``tests/scan/scan_shift_tb.sv``
    * - ``make scan-sim``
      - load, capture and unload
-     - placed
+     - routed
      - ``tests/scan/scan_capture_tb.sv``
    * - ``make reset-sim``
      - reset from X
-     - synthesized and placed
+     - synthesized and routed
      - ``tests/reset/reset_x_tb.sv``
    * - ``make sim-cases``
      - the three simulations above on bad netlists, which must fail
-     - placed, altered
+     - routed, altered (the reset case placed, altered)
      - as above
 
 Each target prints one line per simulation with the testbench's line per chain
@@ -162,11 +233,76 @@ or output below it, then a count of passed and failed simulations, and exits
 non-zero on any failure. A simulation passes only if it exits normally within
 600 s and reports a pass for every chain or output.
 
+Chain map
+~~~~~~~~~
+
+``make chain-map`` writes build/hsb_chip/chain_map.csv from the final routed
+database with ``scripts/write_chain_map``, and both scan targets write it
+first. The chains are traced in the netlist of the database, not taken from
+the stitching step's own list. Each chain is followed from its scan_in port
+through the input pad, then from each flip-flop's Q or lockup latch's Q through
+buffers, delay cells and inverters to the next scan input (SCD of a scan
+flip-flop, D of a latch), and ends at a scan-out gate and the scan_out pad
+behind it. The clock pin of every element (CLK, or GATE_N of a latch) is traced
+back through the clock tree to its subtree mux in u_core.u_clock_reset, and
+from the mux's test input to the shift-group gate. These give the subtree, the
+group and, from the inversions on the way, the clocking edge.
+
+The map is refused, and the file removed, when any of these holds:
+
+* a link reaches no scan input, or more than one,
+* a link inverts the shifted bit,
+* a chain reaches another chain's scan-out gate or an element that another
+  chain already holds,
+* a clock pin does not lead back to a subtree mux and a shift-group gate,
+* a scan flip-flop is on no chain,
+* the chains differ from the stitched order (build/hsb_chip/chains.txt) in
+  any element, group, subtree or edge.
+
+The ECO rounds after routing may resize cells, so the cell is not compared.
+The map has one row per flip-flop or latch, in shift order from scan_in, and a
+first line that names the columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - chain
+     - 0 to 7
+   * - scan_in_pad, scan_in_port
+     - input pad instance and chip port (u_pad_scan_in_0, scan_in[0])
+   * - scan_out_pad, scan_out_port
+     - output pad instance and chip port
+   * - group_order
+     - the shift groups in the order the chain runs through them (3 2 1 0)
+   * - length
+     - flip-flops in the chain, which is its length in shift cycles
+   * - position
+     - 1 to length for a flip-flop; for a lockup latch, the position of the
+       flip-flop in front of it
+   * - kind
+     - flop or lockup
+   * - instance, cell
+     - instance name as in the database, and its cell after the ECO rounds
+   * - group, subtree
+     - shift group 0 to 3 and clock subtree 0 to 17, as traced
+   * - edge
+     - rise or fall: the clock edge at which a flip-flop takes its bit, or at
+       which a latch opens
+
+The scan testbenches refuse a map whose first line names other columns, whose
+flip-flop positions skip or repeat, whose length disagrees with its rows, or
+whose chain c runs between other ports than scan_in[c] and scan_out[c].
+
 Test-mode conditions
 ~~~~~~~~~~~~~~~~~~~~
 
 Both scan simulations hold the pins as a tester does, with no functional clock.
-The RX PHY model is never locked, so rx_locked is low.
+The RX PHY model is never locked, so rx_locked is low. Both testbenches check
+rx_locked at the RX PHY model and spi_cs_n at its pad's core side in every
+test_clk period and at every change, and fail unless rx_locked was low and
+spi_cs_n high throughout.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +338,7 @@ Scan shift
 
 Every chain is fed a 32-bit marker (0xE4C17A93, first bit the MSB) followed by
 a random stream (seed 1), for the longest chain's length plus 96 shift cycles
-(1,512 shift cycles, 6,048 test_clk periods). A chain passes when the marker
+(1,777 shift cycles, 7,108 test_clk periods). A chain passes when the marker
 comes out after exactly the number of flip-flops that the chain map lists for
 it, and every later bit matches the stream.
 
@@ -309,12 +445,40 @@ joints, shift hold round, Metal2 fill" (7_route.def, its chain map and logs).
 Every item passes. Before the activity cap the routed layout read 5.1% on VDD
 and 4.1% on VSS, all of it at the packetizer's CRC trees (see above).
 
+The chain map and the simulations were run by hand on 25 December 2026 on the
+routed layout in build/hsb_chip (7_route.odb of 18:26 UTC), one target at a
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - time
+   * - ``make chain-map``
+     - 8 chains of 1,680 to 1,681 flip-flops (13,443) with 87 lockup latches,
+       each through groups 3, 2, 1 and 0, the same as the stitched order
+     - 1 s
+   * - ``make scan-sim``
+     - 2 passed, 0 failed, every chain returned after its length in the map
+     - 25 s
+   * - ``make reset-sim``
+     - 2 passed, 0 failed
+     - 2 s
+   * - ``make sim-cases``
+     - 3 passed, 0 failed
+     - 22 s
+   * - ``make chain-map-cases``
+     - 7 passed, 0 failed
+     - 7 s
+
 Bad inputs
 ~~~~~~~~~~
 
-Each case under tests/cases builds a netlist from the placed database with one
-fault, and ``make sim-cases`` passes only if its simulation fails with the
-expected report. The three took 20 s together.
+Each case under tests/cases builds a netlist with one fault, the two scan cases
+from the routed database and the reset case from the placed one, and
+``make sim-cases`` passes only if its simulation fails with the expected
+report.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +488,7 @@ expected report. The three took 20 s together.
      - report
    * - scan_broken_link
      - one flip-flop of chain 3 bypassed
-     - chain 3 returned after 1,415 shift cycles against 1,416 in the map
+     - chain 3 returned after 1,679 shift cycles against 1,680 in the map
    * - scan_stagger_runs_on
      - the stagger counter counts while scan_en is low
      - every chain's unload differs from its captured state from group 1 on,
@@ -332,6 +496,30 @@ expected report. The three took 20 s together.
    * - reset_tx_enable_unreset
      - CONTROL.tx_enable's register has no reset
      - tx_enable unknown to the end of the run
+
+``make chain-map-cases`` writes a copy of the routed database, or of the
+stitched order, with one fault each, and passes only if the chain map is
+refused with the expected line. The copy is removed after its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+   * - scan_map_open_link
+     - the scan input of position 701 of chain 3 is open
+   * - scan_map_shared_link
+     - a flip-flop of chain 5 shifts from a link of chain 2
+   * - scan_map_two_chains
+     - a flip-flop of chain 5 drives a link of chain 2 beside its own driver
+   * - scan_map_inverted_link
+     - an inverter in front of position 500 of chain 4
+   * - scan_map_clock_bypass
+     - a flip-flop of chain 6 clocked straight from the test_clk pad
+   * - scan_map_stray_flop
+     - a scan flip-flop connected to nothing
+   * - scan_map_stitch_order
+     - positions 40 and 41 of chain 1 swapped in the stitched order
 
 Limits
 ~~~~~~
@@ -341,9 +529,14 @@ Limits
   was seen to keep the old value of a flip-flop whose successor had 40 cells in
   its clock path, so zero-delay clock paths lose no shifted bits in it. That
   probe is not kept as a check.
-* Only the placed netlist, before the clock tree, is simulated. The netlist
-  after the clock tree passed the scan shift simulation in one run by hand,
-  which no target repeats.
+* Only the synthesized and the routed netlists are simulated. The reset case
+  is still made from the placed database.
+* The testbenches' refusals of a bad chain map and their rx_locked and
+  spi_cs_n checks were each seen to fail once, in runs by hand on altered
+  copies of the map and of the shift testbench. No case keeps them.
+* The chain map follows links only through buffers, delay cells and inverters,
+  and clocks also through clock gates. Any other cell on a link or clock path
+  makes it refuse the map rather than guess.
 * Capture is checked against the netlist's own state, so these runs check the
   chains and the shift clocks, not the captured logic values. No test patterns
   are generated and no fault coverage is measured.
@@ -351,7 +544,8 @@ Limits
   the chains and are not loaded.
 * The reset run has no SPI frame, no HDMI input and no PHY lock. In functional
   mode scan_out is held at 0 by its test_mode gate.
-* The landing checks do not run these targets.
+* The landing checks run ``make scan-sim reset-sim sim-cases``, which writes
+  the chain map, but not ``make chain-map-cases``.
 
 Equivalence
 -----------
