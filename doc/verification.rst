@@ -49,7 +49,11 @@ high, and on an access in the cycle before or after A_BIST_EN changes.
        VIDEO_FORMAT, conversion settings written in mid-frame, InfoFrames with
        a bad checksum or of other types, CONTROL.single_lane written in
        mid-line directly (the two undefined lines are counted in LINES_SENT but
-       not compared) and under CONTROL.rx_reset
+       not compared) and under CONTROL.rx_reset, and on one lane at the
+       120.75 MHz character clock two YCbCr 4:4:4 frames with one blanking
+       line of 14 characters between them and new settings written in the
+       first, whose wide last line still waits in the FIFO when the second
+       frame begins
    * - errors
      - BCH-corrected and uncorrectable errors, odd and even lane skew with a
        random lock phase, CTL 11 preambles, odd line widths
@@ -105,6 +109,14 @@ survivors of the first run and why they stay, or what catches them now:
      - BIST read enable of line macro 5 stuck high
      - caught now by the bist run: the write-through that it adds to every BIST
        write stops the run at the SRAM model's pin check
+   * - 8
+     - '!framed' inverted in the logic of lane 0's matrix_start, so that after
+       the first frame lane 0 reloads its matrix from the frame copy in every
+       cycle
+     - caught now by the formats run: on one lane at the 120.75 MHz character
+       clock the wide last line of a frame still waits in the FIFO when the
+       next frame begins, and the mutant gives its last pixels the next
+       frame's matrix (three payload words differ)
    * - 18
      - video FIFO read in the first held cycle of a receive-path reset
      - survives. The interface specification (Registers) bounds LAST_LINE's
@@ -148,6 +160,25 @@ survivors of the first run and why they stay, or what catches them now:
        and BIST_MACRO4 read no fail flag and the failing address 0x5B of the
        last miscompare. The BIST unit testbench also catches it (run "every
        macro").
+   * - 93 (control)
+     - lane 1's product_start stuck at 1, so that lane 1 reloads its matrix and
+       output offsets from the frame copy in every cycle
+     - survives. The interface specification (Pixel formats and conversion)
+       lets a setting take effect at the first pixel of the next frame, and
+       lane 1 differs from the design only for pixels of the previous frame
+       that reach its multipliers after the frame copy has loaded. That needs the next
+       frame's first pair to be accepted at most 6 core cycles after the
+       previous frame's last pair. Lane 1 runs only with two lanes, which
+       read 153.6 M pairs/s against at most 120.75 M pairs/s from the
+       decoder, so the FIFO holds no backlog and the pairs reach the lanes
+       at their spacing at the PHY. A blanking line, a control period and
+       the guard band lie between two frames, 28 characters in the formats
+       run (19.1 core cycles from pair to pair at 120.75 MHz), and even a VSYNC change inside
+       the video preamble would leave 10 characters (7.6 core cycles). On one
+       lane, where the FIFO holds the last line's pairs, the formats run with
+       the lane's accepted pairs printed (not kept) measured 6 cycles between
+       the two pairs, which catches mutant 8. That stimulus was not run with
+       two lanes.
    * - 95 (control)
      - the writer takes the first-line flag from every pair, not only from the
        first pair
@@ -174,9 +205,15 @@ control mutants, with two and one proved equivalent. Mutants 18, 24, 28, 95 and
 105 survived it, as the table explains. It also left mutants 8 ('!framed'
 inverted in the logic of lane 0's matrix_start) and 93 (lane 1's product_start
 stuck at 1), both in the pixel lanes' frame copy, which are drawn since the
-frame-copy change and have no answer here yet. A coverage run alone on the same
-RTL and testbench covered 99.19% of lines (1,706 of 1,720) and 97.64% of
-branches (621 of 636).
+frame-copy change. A coverage run alone on the same RTL and testbench covered
+99.19% of lines (1,706 of 1,720) and 97.64% of branches (621 of 636).
+
+After the formats run gained the frames close together on one lane, a run of
+the mutant check alone on the same RTL caught 27 of 30 mutants and 17 of 20
+control mutants, with two and one proved equivalent. Mutant 8 was caught by the
+formats run, and mutants 18, 24, 28, 93, 95 and 105 survived, as the table
+explains. A coverage run alone on that testbench gave the same 1,706 of 1,720
+lines and 621 of 636 branches.
 
 Unit testbenches in tests/unit (``make unit-tests``) check each unit against its
 own reference, with random stalls and, for the crossing FIFO, a random
