@@ -6,7 +6,7 @@ PHY_VIEWS = $(wildcard phy/*.lef phy/*.lib)
 SDC = $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place image check check-cases clean unit-tests FORCE
+.PHONY: synth floorplan scan pdn place image check check-cases clean unit-tests regmap-check FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan: $(BUILD_DIR)/3_scan.odb
@@ -90,3 +90,14 @@ include flow/budgets.mk
 include flow/check_route.mk
 include flow/signoff.mk
 include flow/handoff.mk tools/handoff.mk
+
+# the register map's generated files against their source, and a hand-edited
+# table that the check must refuse
+regmap-check:
+	scripts/regmap --check
+	@rm -rf $(BUILD_DIR)/regmap_stale
+	python3 tests/cases/regmap_stale_output/make_case.py doc $(BUILD_DIR)/regmap_stale
+	@if scripts/regmap --check --dir $(BUILD_DIR)/regmap_stale > $(BUILD_DIR)/regmap_stale.txt; then \
+	    echo "regmap --check passed a hand-edited table"; exit 1; fi
+	@grep -q "FAIL.*registers_table.rst" $(BUILD_DIR)/regmap_stale.txt || { echo "regmap_stale_output: no failing table line"; exit 1; }
+	@echo "regmap: outputs current, stale case refused"
