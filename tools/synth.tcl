@@ -28,7 +28,7 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 # across the borders and a flat netlist written
 set_keep_hierarchy -all -across
 
-read_rtl -top $top {*}$files
+read_rtl -top $top -arrays bits {*}$files
 link_design $top
 
 # instantiated clock gates, clock muxes and pads stay as placed in the RTL

@@ -31,4 +31,5 @@ $(BUILD_DIR)/6_cts.odb: $(STAMP)/6_cts
 $(BUILD_DIR)/7_route.odb: $(STAMP)/7_route
 	$(call run_pnr,flow/route.tcl,7_detail)
 	$(call run_pnr,flow/eco.tcl,7_eco_shift,ECO_MODE=shift ECO_IN=7_detail ECO_OUT=7_eco_shift)
-	$(call run_pnr,flow/eco.tcl,7_route,ECO_MODE=func ECO_IN=7_eco_shift ECO_OUT=7_route)
+	$(call run_pnr,flow/eco.tcl,7_eco_capture,ECO_MODE=capture ECO_IN=7_eco_shift ECO_OUT=7_eco_capture)
+	$(call run_pnr,flow/eco.tcl,7_route,ECO_MODE=func ECO_IN=7_eco_capture ECO_OUT=7_route)
