@@ -38,7 +38,7 @@ $(STAMP)/1_synth: design.json tools/synth.tcl flow/synth_report.tcl flow/common.
 	$(call stamp,THREADS TECH_LEF LEF_FILES SLOW_LIB_FILES)
 
 $(STAMP)/2_floorplan: $(BUILD_DIR)/1_synth.v flow/common.tcl flow/floorplan.tcl $(wildcard phy/*.lef) FORCE
-	$(call stamp,LEF_FILES SLOW_LIB_FILES UTILIZATION GROWTH SEAL_RING BOND_PAD PAD_CELL CORE_RING TRACK_X TRACK_Y LINE_SRAM AUDIO_SRAM SRAM_GAP SRAM_COLUMN_GAP SRAM_HALO SRAM_PIN_HALO STRIP_CHANNEL ROOT_BOX_WIDTH ROOT_BOX_HEIGHT MARCH_DENSITY SCAN_KEEP)
+	$(call stamp,LEF_FILES SLOW_LIB_FILES UTILIZATION PLACE_GROWTH SEAL_RING BOND_PAD PAD_CELL CORE_RING TRACK_X TRACK_Y LINE_SRAM AUDIO_SRAM SRAM_GAP SRAM_COLUMN_GAP SRAM_HALO SRAM_PIN_HALO STRIP_CHANNEL ROOT_BOX_WIDTH ROOT_BOX_HEIGHT MARCH_DENSITY SCAN_KEEP)
 
 $(STAMP)/3_scan: $(BUILD_DIR)/2_floorplan.odb flow/common.tcl flow/scan_swap.tcl FORCE
 	$(call stamp,SCAN_KEEP)
@@ -53,7 +53,7 @@ $(STAMP)/6_cts: $(BUILD_DIR)/5_place.odb flow/common.tcl flow/cts.tcl flow/cts_b
 	$(call stamp,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_PAD_CELLS CTS_PAD_STEP SETUP_MARGIN REPAIR_SLEW REPAIR_CAP_MARGIN HOLD_MARGIN INPUT_HOLD_GUARD FAST_LIB_FILES)
 
 $(STAMP)/7_route: $(BUILD_DIR)/6_cts.odb flow/common.tcl flow/route.tcl flow/eco.tcl flow/route_settings.tcl FORCE
-	$(call stamp,SETUP_MARGIN ECO_SETUP_MARGIN ECO_SHIFT_HOLD_MARGIN REPAIR_SLEW REPAIR_CAP_MARGIN HOLD_MARGIN ROUTE_LAYERS ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS ROUTE_TIME_LIMIT RCX_RULES FAST_LIB_FILES)
+	$(call stamp,SETUP_MARGIN ECO_SETUP_MARGIN ECO_TEST_HOLD_MARGIN REPAIR_SLEW REPAIR_CAP_MARGIN HOLD_MARGIN ROUTE_LAYERS ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS ROUTE_TIME_LIMIT RCX_RULES FAST_LIB_FILES)
 
 # picture of the placed layout, drawn by OpenROAD from the DEF
 image: $(REPORT_DIR)/5_place.png
@@ -68,7 +68,7 @@ clean:
 
 # each case is a deliberately bad layout that the check must refuse, with the
 # check's line that must fail
-CASES = flipped_sram:orientation narrow_channel:channels stray_clock_root:clock.roots
+CASES = flipped_sram:orientation narrow_channel:channels stray_clock_root:clock.roots low_utilization:utilization
 check-cases: $(BUILD_DIR)/5_place.odb
 	@mkdir -p $(BUILD_DIR)/cases
 	@for entry in $(CASES); do \

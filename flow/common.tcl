@@ -65,6 +65,14 @@ proc connect_supplies {} {
     add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
     add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
     global_connect
+
+    # a supply pad's bond pad carries its supply; its pin is a signal pin,
+    # which the global connection leaves alone
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![regexp {^IO_BOND_u_pad_(vdd|vss|iovdd|iovss)_} [$inst getName] -> supply]} continue
+        [$inst findITerm pad] connect [$block findNet [string toupper $supply]]
+    }
 }
 
 proc write_stage {name} {

@@ -11,6 +11,7 @@ KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
 export LEF_FILES = $(PLATFORM)/lef/sg13g2_stdcell.lef \
     $(PLATFORM)/lef/sg13g2_io.lef \
+    $(PLATFORM)/lef/bondpad_70x70.lef \
     $(PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
     $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
     phy/hsb_rx_phy.lef \
@@ -42,11 +43,14 @@ export RC_FILE = $(PLATFORM)/setRC.tcl
 
 # floorplan
 export UTILIZATION = 0.66
-export GROWTH = 0.10
+# placed cell area over the synthesized area with the scan swap, as measured
+# at placement on the RTL with the lanes' frame copy (doc/floorplan.rst, Die
+# and core)
+export PLACE_GROWTH = 0.0552
 export SEAL_RING = 50
 export BOND_PAD = 70
 export PAD_CELL = 180
-export CORE_RING = 25
+export CORE_RING = 20
 export TRACK_X = 0.48
 export TRACK_Y = 0.42
 export LINE_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -94,5 +98,5 @@ export ROUTE_TIME_LIMIT = 3000
 # the routed repair aims above the flow's extraction, which reads up to 0.1 ns
 # better than the sign-off's slow-corner extraction
 export ECO_SETUP_MARGIN = 0.15
-export ECO_SHIFT_HOLD_MARGIN = 0.05
+export ECO_TEST_HOLD_MARGIN = 0.05
 export RCX_RULES = $(PLATFORM)/IHP_rcx_patterns.rules

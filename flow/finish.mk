@@ -6,6 +6,7 @@ SEAL_GDS = $(BUILD_DIR)/sealring.gds
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+    $(PLATFORM)/gds/bondpad_70x70.gds \
     $(KIT)/sg13g2_sram/gds/$(LINE_SRAM).gds \
     $(KIT)/sg13g2_sram/gds/$(AUDIO_SRAM).gds
 FINISH_MAP = $(BUILD_DIR)/finish.map

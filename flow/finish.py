@@ -244,7 +244,7 @@ def main_gds(args):
         cells.add(index)
         if name in args.black_box:
             boxes.add(index)
-        elif name.startswith(("sg13g2_IOPad", "sg13g2_Filler")) or name == "sg13g2_Corner":
+        elif name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "bondpad_")) or name == "sg13g2_Corner":
             pads.add(index)
         elif name.startswith("RM_IHPSG13"):
             macros.add(index)
@@ -253,8 +253,8 @@ def main_gds(args):
     ring = add_seal_ring(layout, top, args.seal)
     top.shapes(layout.layer(*PR_BOUNDARY)).insert(die)
 
-    # fill zone: inside the seal ring and off the black boxes; the pad cells
-    # take metal fill only
+    # fill zone: inside the seal ring, off the black boxes, and off the pad
+    # cells and bond pads, which carry their own density
     seal = db.Region()
     for layer in layout.layer_indexes():
         if layout.get_info(layer).datatype == 0:
@@ -263,7 +263,8 @@ def main_gds(args):
     zone = seal.holes() - seal.sized(round(SEAL_SPACE / dbu))
     zone -= outlines(top, die, boxes).sized(round(BOX_SPACE / dbu))
     zone.merge()
-    device_zone = zone - outlines(top, die, pads)
+    zone -= outlines(top, die, pads)
+    zone.merge()
     log(f"fill zone {zone.area() * dbu * dbu / 1e6:.3f} mm2 of {die.area() * dbu * dbu / 1e6:.3f} mm2")
 
     def nofill(number, box):
@@ -278,7 +279,7 @@ def main_gds(args):
         probe = tile.enlarged(margin + round(DEVICE_FILL[0][2] / dbu))
         return (outlines(top, probe, cells) + nofill(ACTIV, probe) + nofill(GATPOLY, probe)).sized(margin)
 
-    count = fill_layer(layout, top, passes, device_zone, device_keep_out)
+    count = fill_layer(layout, top, passes, zone, device_keep_out)
     log(f"Activ and GatPoly: {count} squares")
 
     # metals; below Metal5 the SRAMs are kept whole

@@ -51,8 +51,10 @@ set line_srams [lmap name [lsort -dictionary [dict keys $line_srams]] { dict get
 set audio_srams [lmap name [lsort -dictionary [dict keys $audio_srams]] { dict get $audio_srams $name }]
 set macro_area [expr {([llength $line_srams] * $line_width + [llength $audio_srams] * $audio_width) * $sram_height}]
 
-# die and core
-set planned [expr {($cell_area + $scan_area) * (1.0 + $::env(GROWTH))}]
+# die and core: the core less the SRAMs is sized for the placed cell area,
+# which is the synthesized area with the scan swap and what placement's
+# repair adds to it
+set planned [expr {($cell_area + $scan_area) * (1.0 + $::env(PLACE_GROWTH))}]
 set core_area [expr {$planned / $::env(UTILIZATION) + $macro_area}]
 set core_side [expr {sqrt($core_area)}]
 set band [expr {$::env(SEAL_RING) + $::env(BOND_PAD) + $::env(PAD_CELL) + $::env(CORE_RING)}]
@@ -61,7 +63,8 @@ set area_side [snap_up [expr {$core_side + 2 * $band}] 1.0]
 # the south side holds the most pads, each with a filler beside it
 set south_pads [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] \
     {^u_pad_(test|scan|vdd_south|vss_south|iovdd_south|iovss_south)}]]
-set pad_side [expr {2 * ($::env(SEAL_RING) + $::env(BOND_PAD) + $::env(PAD_CELL)) + $south_pads * 80 + $south_pads + 1}]
+set pad_width [expr {[[$db findMaster sg13g2_IOPadIn] getWidth] / double($dbu)}]
+set pad_side [expr {2 * ($::env(SEAL_RING) + $::env(BOND_PAD) + $::env(PAD_CELL)) + $south_pads * $pad_width + $south_pads + 1}]
 
 # each row of two line macros leaves a routing channel at both of its ends
 set strip_width [expr {2 * $line_width + $::env(SRAM_COLUMN_GAP)}]
@@ -102,7 +105,6 @@ set ring_offset [expr {$::env(SEAL_RING) + $::env(BOND_PAD)}]
 set pad_depth $::env(PAD_CELL)
 set ring_start [expr {$ring_offset + $pad_depth}]
 set ring_end [expr {$die_side - $ring_offset - $pad_depth}]
-set pad_width 80
 set sides {
     south {R0 1 0}
     north {MX 1 0}
@@ -151,8 +153,9 @@ spread_pads south [concat u_pad_iovss_south u_pad_vdd_south u_pad_test_clk u_pad
 
 # PHYs centred on their edge, cell side facing the core; the west and east
 # supply pads stand beside them
-set phy_length 1400
-set phy_depth 250
+set phy_master [[inst u_rx_phy] getMaster]
+set phy_length [expr {[$phy_master getHeight] / double($dbu)}]
+set phy_depth [expr {[$phy_master getWidth] / double($dbu)}]
 set phy_y [snap [expr {$die_side / 2.0 - $phy_length / 2.0}] 21.0]
 place_fixed [inst u_rx_phy] $::env(SEAL_RING) $phy_y R0
 place_fixed [inst u_ser_phy] [expr {$die_side - $::env(SEAL_RING) - $phy_depth}] $phy_y R180
@@ -190,18 +193,28 @@ foreach side {north south west east} {
     }
 }
 
-# Ports on the outer pins of their pads and PHYs, on a layer that both the pin
-# and the signal routing have: Metal5 at a pad, Metal3 at a PHY. A PHY's
-# analog pin is its own bond pad, so its port stands 4 um beside the pin and
-# the route stage joins the two with a short wire, which the extractor sees.
+# a bond pad on the outer edge of every pad cell, on its pad pin; a signal
+# pad's port becomes a pin on its bond pad
+set pad_cells {}
+foreach cell [$block getInsts] {
+    if {[string match sg13g2_IOPad* [[$cell getMaster] getName]]} { lappend pad_cells [$cell getName] }
+}
+set pad_pin [[[$db findMaster sg13g2_IOPadIn] findMTerm pad] getBBox]
+place_bondpad -bond bondpad_70x70 -offset [list [expr {[$pad_pin xMin] / double($dbu)}] [expr {-$::env(BOND_PAD)}]] \
+    {*}$pad_cells
+
+# The PHYs' ports on their pins, on Metal3. A PHY's analog pin is its own
+# bond pad, so its port stands 4 um beside the pin and the route stage joins
+# the two with a short wire, which the extractor sees.
 set analog_offset [expr {4 * $dbu}]
 foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]]} continue
     set net [$bterm getNet]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[$master isCore]} continue
-        set layer [$tech findLayer [expr {[$master isBlock] ? "Metal3" : "Metal5"}]]
+        set layer [$tech findLayer Metal3]
         set box [$iterm getBBox]
         set shift [expr {[[$iterm getMTerm] getSigType] eq "ANALOG" ? $analog_offset : 0}]
         set pin [odb::dbBPin_create $bterm]
@@ -363,7 +376,8 @@ set out [open $reports/floorplan.txt w]
 puts $out [format "%-28s %12.0f" "cell area, synthesis (um2)" $cell_area]
 puts $out [format "%-28s %12d" "flip-flops to swap" $swapped]
 puts $out [format "%-28s %12.0f" "scan swap (um2)" $scan_area]
-puts $out [format "%-28s %12.0f" "planned with growth (um2)" $planned]
+puts $out [format "%-28s %12.4f" "placement growth" $::env(PLACE_GROWTH)]
+puts $out [format "%-28s %12.0f" "placed cell area, planned" $planned]
 puts $out [format "%-28s %12.0f" "SRAM area (um2)" $macro_area]
 puts $out [format "%-28s %12.0f" "core area wanted (um2)" $core_area]
 puts $out [format "%-28s %12.2f x %.2f" "core (um)" $core_width $core_height]

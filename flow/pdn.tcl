@@ -18,15 +18,17 @@ define_pdn_grid -name core -voltage_domains CORE
 # With 3 um between core and ring, the east side came out 1.16 um from the
 # pads and the grid generator cut the VDD ring there, leaving its north-east
 # corner open. At 2 um every side is whole.
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 5.0 -core_offsets 2.0
+# The ring stays at 5 um, below the width at which TM2.bR asks for 5 um of
+# space, and with its 5 um gap, which the pad joints need (TM2.bR), takes
+# 17 um of the 20 um band inside the pads.
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 5.0 -spacings 5.0 -core_offsets 2.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # TopMetal1 every 37.8 um: at 75.6 um the Metal1 rails between straps dropped
 # 1.85% of VDD at the workload's power and 5.7% at 1.25 x shift power
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 37.8 -offset 18.9 -extend_to_core_ring
 
 # The TopMetal2 straps are centred in the core height, so that the outermost
-# keep as far from the ring as the pitch allows. The ring is wider than 5 um,
-# so a strap closer than 5 um to it breaks TM2.bR.
+# keep as far from the ring as the pitch allows.
 set core [$block getCoreArea]
 set core_height [expr {[$core dy] / double($dbu)}]
 set strap_pitch 75.6
@@ -58,8 +60,9 @@ proc shapes_on {net layer} {
     return $found
 }
 
+# two columns, whose landings stay inside the 5 um ring
 proc via_array {swire via x y} {
-    foreach dx {-2000 0 2000} {
+    foreach dx {-1000 1000} {
         foreach dy {-1000 1000} {
             odb::dbSBox_create $swire $via [expr {$x + $dx}] [expr {$y + $dy}] STRIPE
         }
