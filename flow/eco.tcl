@@ -11,10 +11,8 @@ set_propagated_clock [all_clocks]
 # estimate missed a few long nets and half-cycle paths by up to 0.3 ns, and
 # the router's own post-route repair stops with an internal error, so each
 # round works as an ECO: repair, legalize, reroute only what changed. The
-# shift round mends hold on scan links alone, with a small margin; the
-# functional round follows in full. Capture mode gets no round: its hold
-# repair put buffers on the reset branches that the functional release
-# shares, and the functional recovery fell to -2.5 ns.
+# shift and capture rounds mend hold alone, with a small margin; the
+# functional round follows in full.
 read_spef -corner slow $build/$::env(ECO_IN).spef
 read_spef -corner fast $build/$::env(ECO_IN).spef
 
@@ -35,12 +33,47 @@ foreach inst [$block getInsts] {
 source flow/route_settings.tcl
 remove_fillers
 global_route -start_incremental
+# The reset distribution is held in two places. An earlier capture repair
+# put hold buffers on reset branches that the functional release shares, and
+# the functional recovery fell to -2.5 ns, so the capture round buffers the
+# data side of each capturing pin only. The functional design-rule repair
+# strung buffers against coupling noise on release nets whose slew and load
+# met their limits (up to 7 on a 40 um net, 1.4 ns of recovery), so it runs
+# with them held; the setup repair after it may still size and buffer them.
+# Held are the nets from each reset pin back through buffers, inverters and
+# the reset muxes to the release registers and the rst_n pad.
+if {$mode in {capture func}} {
+    set held {}
+    set frontier {}
+    foreach inst [$block getInsts] {
+        set pin [$inst findITerm RESET_B]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend frontier [$pin getNet] }
+    }
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        if {[dict exists $held [$net getName]]} continue
+        dict set held [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv|dlygate|mux2)} [[$driver getMaster] getName]]} continue
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend frontier [$input getNet] }
+            }
+        }
+    }
+    set_dont_touch [get_nets [dict keys $held]]
+    puts "eco: [dict size $held] reset nets held"
+}
+
 if {$mode eq "func"} {
     repair_design_all_modes
+    unset_dont_touch [get_nets [dict keys $held]]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 } else {
-    repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_TEST_HOLD_MARGIN)
 }
 detailed_placement
 
@@ -70,6 +103,9 @@ detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_time_limit $::en
 
 foreach net $port_nets {
     $net clearSpecial
+}
+if {$mode eq "capture"} {
+    unset_dont_touch [get_nets [dict keys $held]]
 }
 write_stage $::env(ECO_OUT)
 

@@ -31,11 +31,82 @@ proc pull_to {net x y depth} {
             $cell setLocation $x $y
             return 1
         }
-        if {$depth < 3 && [regexp {^sg13g2_(buf|inv)_} $master]} {
+        if {$depth < 5 && [regexp {^sg13g2_(buf|inv)_} $master]} {
             $cell setLocation $x $y
             foreach output [$cell getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"
                     && [pull_to [$output getNet] $x $y [expr {$depth + 1}]]} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+proc load_tree {net depth} {
+    set names {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set text "[[$cell getMaster] getName]/[[$load getMTerm] getName]"
+        if {$depth < 4} {
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    append text " -> \[[load_tree [$output getNet] [expr {$depth + 1}]]\]"
+                }
+            }
+        }
+        lappend names $text
+    }
+    return [join $names {, }]
+}
+
+set moved 0
+set pins 0
+set unmoved {}
+foreach macro [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+    set box [$macro getBBox]
+    set pins_south [expr {[$macro getOrient] eq "R0"}]
+    set height [[[ord::get_db] findMaster sg13g2_sdfrbpq_1] getHeight]
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        incr pins
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {$pins_south ? [$box yMin] - $clearance - $height : [$box yMax] + $clearance}]
+        if {[pull_to $net $x $y 0]} {
+            incr moved
+        } else {
+            lappend unmoved "[$macro getName]/[[$iterm getMTerm] getName] ([load_tree $net 0])"
+        }
+    }
+}
+puts "SRAM output registers placed beside their pins: $moved of $pins pins"
+if {$moved != $pins} { error "$pins SRAM output pins, but $moved registers found behind them; none behind [join $unmoved {, }]" }
+
+# The falling-edge input registers go beside their macro pins too. A register
+# left at its logic drives the macro over half a period less the macro's
+# setup of up to 1 ns, and the falling-edge tree reaches it up to 1.5 ns after
+# the macro's clock: one enable register 500 um from its macro missed by
+# 1.0 ns after routing. Beside the pin, the long wire lies before it, where
+# that skew is in the path's favour.
+proc pull_from {net x y depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_s?dfrbpq?_} $master]} {
+            $cell setLocation $x $y
+            return 1
+        }
+        if {$depth < 5 && [regexp {^sg13g2_(buf|inv)_} $master]} {
+            $cell setLocation $x $y
+            foreach input [$cell getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    return [pull_from [$input getNet] $x $y [expr {$depth + 1}]]
+                }
             }
         }
     }
@@ -50,18 +121,17 @@ foreach macro [$block getInsts] {
     set pins_south [expr {[$macro getOrient] eq "R0"}]
     set height [[[ord::get_db] findMaster sg13g2_sdfrbpq_1] getHeight]
     foreach iterm [$macro getITerms] {
-        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
-        incr pins
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || [string match *_CLK [[$iterm getMTerm] getName]]} continue
         set pin [$iterm getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y [expr {$pins_south ? [$box yMin] - $clearance - $height : [$box yMax] + $clearance}]
-        incr moved [pull_to $net $x $y 0]
+        set y [expr {$pins_south ? [$box yMin] - $clearance - 2 * $height : [$box yMax] + $clearance + $height}]
+        incr pins
+        incr moved [pull_from $net $x $y 0]
     }
 }
-puts "SRAM output registers placed beside their pins: $moved of $pins pins"
-if {$moved != $pins} { error "$pins SRAM output pins, but $moved registers found behind them" }
+puts "SRAM input registers placed beside their pins: $moved of $pins inputs (the rest are tied)"
 
 source flow/scan_stitch.tcl
 
