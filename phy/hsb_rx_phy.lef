@@ -12,6 +12,8 @@ MACRO hsb_rx_phy
   PIN rx_enable
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 382.520 250.000 382.720 ;
@@ -20,6 +22,7 @@ MACRO hsb_rx_phy
   PIN rx_char[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 392.600 250.000 392.800 ;
@@ -28,6 +31,7 @@ MACRO hsb_rx_phy
   PIN rx_char[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 402.680 250.000 402.880 ;
@@ -36,6 +40,7 @@ MACRO hsb_rx_phy
   PIN rx_char[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 412.760 250.000 412.960 ;
@@ -44,6 +49,7 @@ MACRO hsb_rx_phy
   PIN rx_char[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 422.840 250.000 423.040 ;
@@ -52,6 +58,7 @@ MACRO hsb_rx_phy
   PIN rx_char[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 432.920 250.000 433.120 ;
@@ -60,6 +67,7 @@ MACRO hsb_rx_phy
   PIN rx_char[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 443.000 250.000 443.200 ;
@@ -68,6 +76,7 @@ MACRO hsb_rx_phy
   PIN rx_char[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 453.080 250.000 453.280 ;
@@ -76,6 +85,7 @@ MACRO hsb_rx_phy
   PIN rx_char[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 463.160 250.000 463.360 ;
@@ -84,6 +94,7 @@ MACRO hsb_rx_phy
   PIN rx_char[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 473.240 250.000 473.440 ;
@@ -92,6 +103,7 @@ MACRO hsb_rx_phy
   PIN rx_char[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 483.320 250.000 483.520 ;
@@ -100,6 +112,7 @@ MACRO hsb_rx_phy
   PIN rx_char[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 493.400 250.000 493.600 ;
@@ -108,6 +121,7 @@ MACRO hsb_rx_phy
   PIN rx_char[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 503.480 250.000 503.680 ;
@@ -116,6 +130,7 @@ MACRO hsb_rx_phy
   PIN rx_char[12]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 513.560 250.000 513.760 ;
@@ -124,6 +139,7 @@ MACRO hsb_rx_phy
   PIN rx_char[13]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 523.640 250.000 523.840 ;
@@ -132,6 +148,7 @@ MACRO hsb_rx_phy
   PIN rx_char[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 533.720 250.000 533.920 ;
@@ -140,6 +157,7 @@ MACRO hsb_rx_phy
   PIN rx_char[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 543.800 250.000 544.000 ;
@@ -148,6 +166,7 @@ MACRO hsb_rx_phy
   PIN rx_char[16]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 553.880 250.000 554.080 ;
@@ -156,6 +175,7 @@ MACRO hsb_rx_phy
   PIN rx_char[17]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 563.960 250.000 564.160 ;
@@ -164,6 +184,7 @@ MACRO hsb_rx_phy
   PIN rx_char[18]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 574.040 250.000 574.240 ;
@@ -172,6 +193,7 @@ MACRO hsb_rx_phy
   PIN rx_char[19]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 584.120 250.000 584.320 ;
@@ -180,6 +202,7 @@ MACRO hsb_rx_phy
   PIN rx_char[20]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 594.200 250.000 594.400 ;
@@ -188,6 +211,7 @@ MACRO hsb_rx_phy
   PIN rx_char[21]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 604.280 250.000 604.480 ;
@@ -196,6 +220,7 @@ MACRO hsb_rx_phy
   PIN rx_char[22]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 614.360 250.000 614.560 ;
@@ -204,6 +229,7 @@ MACRO hsb_rx_phy
   PIN rx_char[23]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 624.440 250.000 624.640 ;
@@ -212,6 +238,7 @@ MACRO hsb_rx_phy
   PIN rx_char[24]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 634.520 250.000 634.720 ;
@@ -220,6 +247,7 @@ MACRO hsb_rx_phy
   PIN rx_char[25]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 644.600 250.000 644.800 ;
@@ -228,6 +256,7 @@ MACRO hsb_rx_phy
   PIN rx_char[26]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 654.680 250.000 654.880 ;
@@ -236,6 +265,7 @@ MACRO hsb_rx_phy
   PIN rx_char[27]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 664.760 250.000 664.960 ;
@@ -244,6 +274,7 @@ MACRO hsb_rx_phy
   PIN rx_char[28]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 674.840 250.000 675.040 ;
@@ -252,6 +283,7 @@ MACRO hsb_rx_phy
   PIN rx_char[29]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 684.920 250.000 685.120 ;
@@ -260,6 +292,7 @@ MACRO hsb_rx_phy
   PIN char_clk
     DIRECTION OUTPUT ;
     USE CLOCK ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 695.000 250.000 695.200 ;
@@ -268,6 +301,8 @@ MACRO hsb_rx_phy
   PIN rx_clk
     DIRECTION INPUT ;
     USE CLOCK ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 705.080 250.000 705.280 ;
@@ -276,6 +311,7 @@ MACRO hsb_rx_phy
   PIN rx_char[30]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 715.160 250.000 715.360 ;
@@ -284,6 +320,7 @@ MACRO hsb_rx_phy
   PIN rx_char[31]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 725.240 250.000 725.440 ;
@@ -292,6 +329,7 @@ MACRO hsb_rx_phy
   PIN rx_char[32]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 735.320 250.000 735.520 ;
@@ -300,6 +338,7 @@ MACRO hsb_rx_phy
   PIN rx_char[33]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 745.400 250.000 745.600 ;
@@ -308,6 +347,7 @@ MACRO hsb_rx_phy
   PIN rx_char[34]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 755.480 250.000 755.680 ;
@@ -316,6 +356,7 @@ MACRO hsb_rx_phy
   PIN rx_char[35]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 765.560 250.000 765.760 ;
@@ -324,6 +365,7 @@ MACRO hsb_rx_phy
   PIN rx_char[36]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 775.640 250.000 775.840 ;
@@ -332,6 +374,7 @@ MACRO hsb_rx_phy
   PIN rx_char[37]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 785.720 250.000 785.920 ;
@@ -340,6 +383,7 @@ MACRO hsb_rx_phy
   PIN rx_char[38]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 795.800 250.000 796.000 ;
@@ -348,6 +392,7 @@ MACRO hsb_rx_phy
   PIN rx_char[39]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 805.880 250.000 806.080 ;
@@ -356,6 +401,7 @@ MACRO hsb_rx_phy
   PIN rx_char[40]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 815.960 250.000 816.160 ;
@@ -364,6 +410,7 @@ MACRO hsb_rx_phy
   PIN rx_char[41]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 826.040 250.000 826.240 ;
@@ -372,6 +419,7 @@ MACRO hsb_rx_phy
   PIN rx_char[42]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 836.120 250.000 836.320 ;
@@ -380,6 +428,7 @@ MACRO hsb_rx_phy
   PIN rx_char[43]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 846.200 250.000 846.400 ;
@@ -388,6 +437,7 @@ MACRO hsb_rx_phy
   PIN rx_char[44]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 856.280 250.000 856.480 ;
@@ -396,6 +446,7 @@ MACRO hsb_rx_phy
   PIN rx_char[45]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 866.360 250.000 866.560 ;
@@ -404,6 +455,7 @@ MACRO hsb_rx_phy
   PIN rx_char[46]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 876.440 250.000 876.640 ;
@@ -412,6 +464,7 @@ MACRO hsb_rx_phy
   PIN rx_char[47]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 886.520 250.000 886.720 ;
@@ -420,6 +473,7 @@ MACRO hsb_rx_phy
   PIN rx_char[48]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 896.600 250.000 896.800 ;
@@ -428,6 +482,7 @@ MACRO hsb_rx_phy
   PIN rx_char[49]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 906.680 250.000 906.880 ;
@@ -436,6 +491,7 @@ MACRO hsb_rx_phy
   PIN rx_char[50]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 916.760 250.000 916.960 ;
@@ -444,6 +500,7 @@ MACRO hsb_rx_phy
   PIN rx_char[51]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 926.840 250.000 927.040 ;
@@ -452,6 +509,7 @@ MACRO hsb_rx_phy
   PIN rx_char[52]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 936.920 250.000 937.120 ;
@@ -460,6 +518,7 @@ MACRO hsb_rx_phy
   PIN rx_char[53]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 947.000 250.000 947.200 ;
@@ -468,6 +527,7 @@ MACRO hsb_rx_phy
   PIN rx_char[54]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 957.080 250.000 957.280 ;
@@ -476,6 +536,7 @@ MACRO hsb_rx_phy
   PIN rx_char[55]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 967.160 250.000 967.360 ;
@@ -484,6 +545,7 @@ MACRO hsb_rx_phy
   PIN rx_char[56]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 977.240 250.000 977.440 ;
@@ -492,6 +554,7 @@ MACRO hsb_rx_phy
   PIN rx_char[57]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 987.320 250.000 987.520 ;
@@ -500,6 +563,7 @@ MACRO hsb_rx_phy
   PIN rx_char[58]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 997.400 250.000 997.600 ;
@@ -508,6 +572,7 @@ MACRO hsb_rx_phy
   PIN rx_char[59]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 1007.480 250.000 1007.680 ;
@@ -516,6 +581,7 @@ MACRO hsb_rx_phy
   PIN rx_locked
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 1017.560 250.000 1017.760 ;

@@ -12,6 +12,8 @@ MACRO hsb_ser_phy
   PIN tx_enable
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 357.320 250.000 357.520 ;
@@ -20,6 +22,7 @@ MACRO hsb_ser_phy
   PIN link_up
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 367.400 250.000 367.600 ;
@@ -28,6 +31,8 @@ MACRO hsb_ser_phy
   PIN tx_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 377.480 250.000 377.680 ;
@@ -36,6 +41,8 @@ MACRO hsb_ser_phy
   PIN tx_data[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 387.560 250.000 387.760 ;
@@ -44,6 +51,8 @@ MACRO hsb_ser_phy
   PIN tx_data[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 397.640 250.000 397.840 ;
@@ -52,6 +61,8 @@ MACRO hsb_ser_phy
   PIN tx_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 407.720 250.000 407.920 ;
@@ -60,6 +71,8 @@ MACRO hsb_ser_phy
   PIN tx_data[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 417.800 250.000 418.000 ;
@@ -68,6 +81,8 @@ MACRO hsb_ser_phy
   PIN tx_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 427.880 250.000 428.080 ;
@@ -76,6 +91,8 @@ MACRO hsb_ser_phy
   PIN tx_data[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 437.960 250.000 438.160 ;
@@ -84,6 +101,8 @@ MACRO hsb_ser_phy
   PIN tx_data[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 448.040 250.000 448.240 ;
@@ -92,6 +111,8 @@ MACRO hsb_ser_phy
   PIN tx_data[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 458.120 250.000 458.320 ;
@@ -100,6 +121,8 @@ MACRO hsb_ser_phy
   PIN tx_data[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 468.200 250.000 468.400 ;
@@ -108,6 +131,8 @@ MACRO hsb_ser_phy
   PIN tx_data[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 478.280 250.000 478.480 ;
@@ -116,6 +141,8 @@ MACRO hsb_ser_phy
   PIN tx_data[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 488.360 250.000 488.560 ;
@@ -124,6 +151,8 @@ MACRO hsb_ser_phy
   PIN tx_data[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 498.440 250.000 498.640 ;
@@ -132,6 +161,8 @@ MACRO hsb_ser_phy
   PIN tx_data[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 508.520 250.000 508.720 ;
@@ -140,6 +171,8 @@ MACRO hsb_ser_phy
   PIN tx_data[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 518.600 250.000 518.800 ;
@@ -148,6 +181,8 @@ MACRO hsb_ser_phy
   PIN tx_data[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 528.680 250.000 528.880 ;
@@ -156,6 +191,8 @@ MACRO hsb_ser_phy
   PIN tx_data[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 538.760 250.000 538.960 ;
@@ -164,6 +201,8 @@ MACRO hsb_ser_phy
   PIN tx_data[17]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 548.840 250.000 549.040 ;
@@ -172,6 +211,8 @@ MACRO hsb_ser_phy
   PIN tx_data[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 558.920 250.000 559.120 ;
@@ -180,6 +221,8 @@ MACRO hsb_ser_phy
   PIN tx_data[19]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 569.000 250.000 569.200 ;
@@ -188,6 +231,8 @@ MACRO hsb_ser_phy
   PIN tx_data[20]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 579.080 250.000 579.280 ;
@@ -196,6 +241,8 @@ MACRO hsb_ser_phy
   PIN tx_data[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 589.160 250.000 589.360 ;
@@ -204,6 +251,8 @@ MACRO hsb_ser_phy
   PIN tx_data[22]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 599.240 250.000 599.440 ;
@@ -212,6 +261,8 @@ MACRO hsb_ser_phy
   PIN tx_data[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 609.320 250.000 609.520 ;
@@ -220,6 +271,8 @@ MACRO hsb_ser_phy
   PIN tx_data[24]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 619.400 250.000 619.600 ;
@@ -228,6 +281,8 @@ MACRO hsb_ser_phy
   PIN tx_data[25]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 629.480 250.000 629.680 ;
@@ -236,6 +291,8 @@ MACRO hsb_ser_phy
   PIN tx_data[26]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 639.560 250.000 639.760 ;
@@ -244,6 +301,8 @@ MACRO hsb_ser_phy
   PIN tx_data[27]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 649.640 250.000 649.840 ;
@@ -252,6 +311,8 @@ MACRO hsb_ser_phy
   PIN tx_data[28]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 659.720 250.000 659.920 ;
@@ -260,6 +321,8 @@ MACRO hsb_ser_phy
   PIN tx_data[29]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 669.800 250.000 670.000 ;
@@ -268,6 +331,8 @@ MACRO hsb_ser_phy
   PIN tx_data[30]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 679.880 250.000 680.080 ;
@@ -276,6 +341,8 @@ MACRO hsb_ser_phy
   PIN tx_data[31]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 689.960 250.000 690.160 ;
@@ -284,6 +351,8 @@ MACRO hsb_ser_phy
   PIN tx_clk
     DIRECTION INPUT ;
     USE CLOCK ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 700.040 250.000 700.240 ;
@@ -292,6 +361,8 @@ MACRO hsb_ser_phy
   PIN tx_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 710.120 250.000 710.320 ;
@@ -300,6 +371,7 @@ MACRO hsb_ser_phy
   PIN tx_ready
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 720.200 250.000 720.400 ;
@@ -308,6 +380,8 @@ MACRO hsb_ser_phy
   PIN tx_data[32]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 730.280 250.000 730.480 ;
@@ -316,6 +390,8 @@ MACRO hsb_ser_phy
   PIN tx_data[33]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 740.360 250.000 740.560 ;
@@ -324,6 +400,8 @@ MACRO hsb_ser_phy
   PIN tx_data[34]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 750.440 250.000 750.640 ;
@@ -332,6 +410,8 @@ MACRO hsb_ser_phy
   PIN tx_data[35]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 760.520 250.000 760.720 ;
@@ -340,6 +420,8 @@ MACRO hsb_ser_phy
   PIN tx_data[36]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 770.600 250.000 770.800 ;
@@ -348,6 +430,8 @@ MACRO hsb_ser_phy
   PIN tx_data[37]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 780.680 250.000 780.880 ;
@@ -356,6 +440,8 @@ MACRO hsb_ser_phy
   PIN tx_data[38]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 790.760 250.000 790.960 ;
@@ -364,6 +450,8 @@ MACRO hsb_ser_phy
   PIN tx_data[39]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 800.840 250.000 801.040 ;
@@ -372,6 +460,8 @@ MACRO hsb_ser_phy
   PIN tx_data[40]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 810.920 250.000 811.120 ;
@@ -380,6 +470,8 @@ MACRO hsb_ser_phy
   PIN tx_data[41]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 821.000 250.000 821.200 ;
@@ -388,6 +480,8 @@ MACRO hsb_ser_phy
   PIN tx_data[42]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 831.080 250.000 831.280 ;
@@ -396,6 +490,8 @@ MACRO hsb_ser_phy
   PIN tx_data[43]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 841.160 250.000 841.360 ;
@@ -404,6 +500,8 @@ MACRO hsb_ser_phy
   PIN tx_data[44]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 851.240 250.000 851.440 ;
@@ -412,6 +510,8 @@ MACRO hsb_ser_phy
   PIN tx_data[45]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 861.320 250.000 861.520 ;
@@ -420,6 +520,8 @@ MACRO hsb_ser_phy
   PIN tx_data[46]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 871.400 250.000 871.600 ;
@@ -428,6 +530,8 @@ MACRO hsb_ser_phy
   PIN tx_data[47]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 881.480 250.000 881.680 ;
@@ -436,6 +540,8 @@ MACRO hsb_ser_phy
   PIN tx_data[48]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 891.560 250.000 891.760 ;
@@ -444,6 +550,8 @@ MACRO hsb_ser_phy
   PIN tx_data[49]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 901.640 250.000 901.840 ;
@@ -452,6 +560,8 @@ MACRO hsb_ser_phy
   PIN tx_data[50]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 911.720 250.000 911.920 ;
@@ -460,6 +570,8 @@ MACRO hsb_ser_phy
   PIN tx_data[51]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 921.800 250.000 922.000 ;
@@ -468,6 +580,8 @@ MACRO hsb_ser_phy
   PIN tx_data[52]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 931.880 250.000 932.080 ;
@@ -476,6 +590,8 @@ MACRO hsb_ser_phy
   PIN tx_data[53]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 941.960 250.000 942.160 ;
@@ -484,6 +600,8 @@ MACRO hsb_ser_phy
   PIN tx_data[54]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 952.040 250.000 952.240 ;
@@ -492,6 +610,8 @@ MACRO hsb_ser_phy
   PIN tx_data[55]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 962.120 250.000 962.320 ;
@@ -500,6 +620,8 @@ MACRO hsb_ser_phy
   PIN tx_data[56]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 972.200 250.000 972.400 ;
@@ -508,6 +630,8 @@ MACRO hsb_ser_phy
   PIN tx_data[57]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 982.280 250.000 982.480 ;
@@ -516,6 +640,8 @@ MACRO hsb_ser_phy
   PIN tx_data[58]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 992.360 250.000 992.560 ;
@@ -524,6 +650,8 @@ MACRO hsb_ser_phy
   PIN tx_data[59]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 1002.440 250.000 1002.640 ;
@@ -532,6 +660,8 @@ MACRO hsb_ser_phy
   PIN tx_data[60]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 1012.520 250.000 1012.720 ;
@@ -540,6 +670,8 @@ MACRO hsb_ser_phy
   PIN tx_data[61]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 1022.600 250.000 1022.800 ;
@@ -548,6 +680,8 @@ MACRO hsb_ser_phy
   PIN tx_data[62]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 1032.680 250.000 1032.880 ;
@@ -556,6 +690,8 @@ MACRO hsb_ser_phy
   PIN tx_data[63]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 249.000 1042.760 250.000 1042.960 ;

@@ -17,6 +17,12 @@ PIN_WIDTH = 0.2
 ANALOG_PITCH = 40 * TRACK_Y
 ANALOG_WIDTH = 2.0
 
+# What each core-side pin must present to the antenna check, as a requirement
+# on the PHY layouts: an input drives at least the gate of an sg13g2_buf_2,
+# and an output is driven by at least the diffusion of one.
+GATE_AREA = 0.2132
+DIFF_AREA = 0.7068
+
 # the cell side faces east at R0: west PHY at R0, east PHY at R180
 
 # The PHY stands in the pad ring, so it carries the ring's supply rails from
@@ -96,6 +102,8 @@ def lef(name, phy):
             f"  PIN {pin}",
             f"    DIRECTION {direction} ;",
             "    USE CLOCK ;" if pin in ("rx_clk", "tx_clk", "char_clk") else "    USE SIGNAL ;",
+            "    ANTENNAMODEL OXIDE1 ;" if direction == "INPUT" else f"    ANTENNADIFFAREA {DIFF_AREA} LAYER Metal3 ;",
+            *([f"    ANTENNAGATEAREA {GATE_AREA} LAYER Metal3 ;"] if direction == "INPUT" else []),
             "    PORT",
             "      LAYER Metal3 ;",
             f"        RECT {DEPTH - PIN_DEPTH:.3f} {snap(y - PIN_WIDTH / 2):.3f} {DEPTH:.3f} {snap(y + PIN_WIDTH / 2):.3f} ;",
