@@ -45,11 +45,12 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# the kit's cells with its pad cells: the pads come in one LEF, GDS and CDL
-# for the whole library, which no [[macro]] entry of a single cell names
+# the kit's cells with its pad cells and bond pad: the pads come in one LEF,
+# GDS and CDL for the whole library, which no [[macro]] entry of a single
+# cell names
 [platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
-gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
 # macros
@@ -170,21 +171,6 @@ names = ["scan_lockup_*"]
 reason = "lockup latches between scan segments of different clock subtrees or shift groups"
 
 # scan
-
-# register names
-[[retimed]]
-registers = [
-    "u_core.u_decoder.u_deskew.history*", "u_core.u_decoder.u_deskew.delay*", "u_core.u_decoder.u_deskew.arrival*",
-    "u_core.u_lane0.u_matrix.term*", "u_core.dual.u_lane1.u_matrix.term*", "u_core.u_audio.u_stream.entry*",
-    "u_core.u_regs.count*", "u_core.u_mbist.expected_pipe*", "u_core.u_mbist.address_pipe*",
-    "u_core.u_line_buffer.u_slots.queue*", "u_core.u_line_buffer.u_reader.tag*",
-    "u_core.u_line_buffer.u_reader.position_select*", "u_core.line_pixels*", "u_core.line_number*",
-    "u_core.line_first", "*_gray_sync.stage*", "*_gray_sync.q*", "*.u_fifo.read_gray_wr*",
-    "u_core.u_regs.u_sync_status.stage*", "u_core.u_regs.link_status*", "u_core.u_line_buffer.head_slot*",
-    "u_core.u_clock_reset.u_sync_rx_control.stage*", "u_core.u_clock_reset.rx_control*",
-    "u_core.u_clock_reset.decoder_release", "*.u_reset_*.release_q", "*.back_format*",
-]
-reason = "not moved but named apart: synthesis names each bit of a multi-dimensional array, of a wrapper's stage array and of a register that a port or wire renames by the array and its indices, where the check's reading names the flattened vector or the wire; the equivalence checker proves the routed netlist equal to the RTL register by register (make equiv)"
 
 [[inserted]]
 hold = { scan_en = 0 }
