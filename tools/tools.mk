@@ -28,8 +28,24 @@ $(BUILD_DIR)/6_cts.odb: $(STAMP)/6_cts
 	$(call run_pnr,flow/clock_report.tcl,6_cts_clocks_func,CLOCK_REPORT_MODE=func)
 	$(call run_pnr,flow/clock_report.tcl,6_cts_clocks_shift,CLOCK_REPORT_MODE=shift)
 
+# Each ECO round reads the stage before it as the sign-off extracts it: by
+# OpenROAD with the sign-off's rules, its slow and fast corners scaled by
+# their capacitance units. The router's own extraction read 10% less
+# capacitance on long nets than the sign-off's slow corner, and its setup
+# slack 0.29 ns better.
+extract = EXTRACT_DEF=$(BUILD_DIR)/$(1).def EXTRACT_SPEF=$(BUILD_DIR)/$(1)_rcx.spef openroad -no_init -no_splash \
+	-threads $(THREADS) -exit flow/extract.tcl > $(LOG_DIR)/$(1)_extract.log 2>&1 || { tail -20 $(LOG_DIR)/$(1)_extract.log; exit 1; }; \
+	grep -qx '\*C_UNIT 1 PF' $(BUILD_DIR)/$(1)_rcx.spef || { echo "$(1)_rcx.spef: capacitance unit is not 1 PF"; exit 1; }; \
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(SLOW_CAP_UNIT) PF/' $(BUILD_DIR)/$(1)_rcx.spef > $(BUILD_DIR)/$(1)_slow.spef; \
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(FAST_CAP_UNIT) PF/' $(BUILD_DIR)/$(1)_rcx.spef > $(BUILD_DIR)/$(1)_fast.spef
+
 $(BUILD_DIR)/7_route.odb: $(STAMP)/7_route
 	$(call run_pnr,flow/route.tcl,7_detail)
+	$(call extract,7_detail)
 	$(call run_pnr,flow/eco.tcl,7_eco_shift,ECO_MODE=shift ECO_IN=7_detail ECO_OUT=7_eco_shift)
+	$(call extract,7_eco_shift)
 	$(call run_pnr,flow/eco.tcl,7_eco_capture,ECO_MODE=capture ECO_IN=7_eco_shift ECO_OUT=7_eco_capture)
+	$(call extract,7_eco_capture)
 	$(call run_pnr,flow/eco.tcl,7_route,ECO_MODE=func ECO_IN=7_eco_capture ECO_OUT=7_route)
+	$(call extract,7_route)
+	$(call run_pnr,flow/route_report.tcl,7_route_report)
