@@ -52,8 +52,8 @@ $(STAMP)/5_place: $(BUILD_DIR)/4_pdn.odb flow/common.tcl flow/place.tcl flow/sca
 $(STAMP)/6_cts: $(BUILD_DIR)/5_place.odb flow/common.tcl flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/hold_test_modes.tcl flow/clock_report.tcl $(FAST_LIB_FILES) FORCE
 	$(call stamp,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_PAD_CELLS CTS_PAD_STEP SETUP_MARGIN REPAIR_SLEW REPAIR_CAP_MARGIN HOLD_MARGIN INPUT_HOLD_GUARD FAST_LIB_FILES)
 
-$(STAMP)/7_route: $(BUILD_DIR)/6_cts.odb flow/common.tcl flow/route.tcl flow/eco.tcl flow/route_settings.tcl FORCE
-	$(call stamp,SETUP_MARGIN ECO_SETUP_MARGIN ECO_TEST_HOLD_MARGIN REPAIR_SLEW REPAIR_CAP_MARGIN HOLD_MARGIN ROUTE_LAYERS ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS ROUTE_TIME_LIMIT RCX_RULES FAST_LIB_FILES)
+$(STAMP)/7_route: $(BUILD_DIR)/6_cts.odb flow/common.tcl flow/route.tcl flow/eco.tcl flow/extract.tcl flow/route_report.tcl flow/route_settings.tcl FORCE
+	$(call stamp,SETUP_MARGIN ECO_SETUP_MARGIN ECO_TEST_HOLD_MARGIN REPAIR_SLEW REPAIR_CAP_MARGIN HOLD_MARGIN ROUTE_LAYERS ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS ROUTE_TIME_LIMIT RCX_RULES SLOW_CAP_UNIT FAST_CAP_UNIT FAST_LIB_FILES)
 
 # picture of the placed layout, drawn by OpenROAD from the DEF
 image: $(REPORT_DIR)/5_place.png

@@ -100,3 +100,6 @@ export ROUTE_TIME_LIMIT = 3000
 export ECO_SETUP_MARGIN = 0.15
 export ECO_TEST_HOLD_MARGIN = 0.05
 export RCX_RULES = $(PLATFORM)/IHP_rcx_patterns.rules
+# the sign-off's corners scale the extracted capacitance by these units
+export SLOW_CAP_UNIT = 1.12
+export FAST_CAP_UNIT = 0.88

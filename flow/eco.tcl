@@ -13,8 +13,8 @@ set_propagated_clock [all_clocks]
 # round works as an ECO: repair, legalize, reroute only what changed. The
 # shift and capture rounds mend hold alone, with a small margin; the
 # functional round follows in full.
-read_spef -corner slow $build/$::env(ECO_IN).spef
-read_spef -corner fast $build/$::env(ECO_IN).spef
+read_spef -corner slow $build/$::env(ECO_IN)_slow.spef
+read_spef -corner fast $build/$::env(ECO_IN)_fast.spef
 
 set block [ord::get_db_block]
 set port_nets {}
@@ -114,9 +114,3 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
 write_spef $build/$::env(ECO_OUT).spef
 read_spef $build/$::env(ECO_OUT).spef
 report_stage_timing eco_$mode
-if {$mode eq "func"} {
-    foreach report [glob $reports/eco_func_*] {
-        file copy -force $report [string map {eco_func_ route_} $report]
-    }
-    report_design_area > $reports/route_area.txt
-}
