@@ -8,14 +8,15 @@ import klayout.db as db
 # metal fill, um: drawn layer, passes of boxes (width, height, x step, y step)
 # and the space to drawn metal; each pass fills what the one before left, and
 # "rows" is the Metal1 pass between the rails of the cell rows
-SQUARE, SMALL, ROWS, TRACKS = (4.55, 4.55, 5.0, 5.0), (1.6, 1.6, 2.05, 2.05), "rows", "tracks"
+SQUARE, SMALL, ROWS = (4.55, 4.55, 5.0, 5.0), (1.6, 1.6, 2.05, 2.05), "rows"
+TRACKS, ON_TRACKS, NARROW_TRACKS = "tracks", "on tracks", "narrow tracks"
 ACROSS, SHORT = (4.9, 1.0, 5.35, 1.45), (1.0, 2.0, 1.44, 2.45)
 # the kit's smallest fill square (M2Fil.a1), last on Metal2: the windows
 # across the SRAM rows read 24.5% with the passes above, against 25%
 TINY = (1.0, 1.0, 1.42, 1.42)
 METAL_FILL = {
     "Metal1": (8, [SQUARE, ROWS, SMALL, ACROSS], 0.45),
-    "Metal2": (10, [SQUARE, SMALL, TRACKS, ACROSS, SHORT, TINY], 0.42),
+    "Metal2": (10, [SQUARE, SMALL, TRACKS, ACROSS, SHORT, TINY, ON_TRACKS, NARROW_TRACKS], 0.42),
     "Metal3": (30, [(2.0, 2.0, 2.9, 2.9)], 0.6),
     "Metal4": (50, [(2.0, 2.0, 2.9, 2.9)], 0.6),
     "Metal5": (67, [(2.0, 2.0, 2.9, 2.9)], 0.6),
@@ -29,17 +30,24 @@ DEVICE_SPACE = 1.2
 # Metal1 boxes between the row rails (0.44 um), and their space to each other
 ROW_FILL, ROW_FILL_SPACE = (2.0, 2.3), 0.5
 # Metal2 strips centred between two tracks, in three passes a track apart, so
-# that each gap of four free tracks between wires takes one
-TRACK_FILL, TRACK_PITCH = (1.0, 4.9, 1.44, 5.35), 0.48
+# that each gap of four free tracks between wires takes one; narrower strips
+# take the gaps of three (centred on a track) and of two (between tracks).
+# The cell bands read 17% Metal2 without the narrower strips.
+TRACK_PITCH = 0.48
+TRACK_STRIPS = {TRACKS: ((1.0, 4.9, 1.44, 5.35), 0.5), ON_TRACKS: ((0.6, 4.9, 1.44, 5.35), 0.0),
+                NARROW_TRACKS: ((0.38, 4.9, 1.44, 5.35), 0.5)}
 NO_METAL_FILL = (160, 0)
 ACTIV, GATPOLY, FILLER = 1, 5, 22
 NOFILL = 23
 PR_BOUNDARY = (189, 0)
-SEAL_SPACE = 5.0
+SEAL_SPACE = 3.0
 BOX_SPACE = 2.0
-# Metal1 and Metal2 squares inside the black boxes: side and pitch, um (48%),
-# and their distance from the box edge
-BOX_FILL, BOX_FILL_EDGE, BOX_FILL_LAYERS = (2.0, 2.9), 3.0, (8, 10)
+# Metal1 and Metal2 squares inside the black boxes: side and pitch, um, and
+# their distance from the box edge. With no fill in the pad ring, the die's
+# Metal2 read 30.5% against the 35% that M2.j asks globally; the stand-ins
+# carry Metal2 at 83%, as a PHY's own wiring will.
+BOX_FILL = {8: (2.0, 2.9), 10: (4.55, 5.0)}
+BOX_FILL_EDGE = 3.0
 TILE = 250.0
 
 DENSITY = {
@@ -117,12 +125,11 @@ def fill_black_boxes(layout, black_boxes, sizes):
         cell = layout.cell(name)
         width, height = sizes[name]
         frame = db.Region(db.DBox(BOX_FILL_EDGE, BOX_FILL_EDGE, width - BOX_FILL_EDGE, height - BOX_FILL_EDGE).to_itype(layout.dbu))
-        side, pitch = BOX_FILL
-        tile = layout.create_cell(f"{name}_fill")
-        for number in BOX_FILL_LAYERS:
+        for number, (side, pitch) in BOX_FILL.items():
+            tile = layout.create_cell(f"{name}_fill_{number}")
             tile.shapes(layout.layer(number, FILLER)).insert(db.DBox(0, 0, side, side).to_itype(layout.dbu))
-        step = round(pitch / layout.dbu)
-        cell.fill_region(frame, tile.cell_index(), db.Box(0, 0, step, step), db.Point(0, 0))
+            step = round(pitch / layout.dbu)
+            cell.fill_region(frame, tile.cell_index(), db.Box(0, 0, step, step), db.Point(0, 0))
 
         # Activ under GatPoly, the smaller device pattern of the core's fill
         activ, poly, device_pitch = DEVICE_FILL[1]
@@ -286,16 +293,16 @@ def main_gds(args):
     row_bottom, row_height = rows(args.def_file)
     for name, (number, patterns, space) in METAL_FILL.items():
         layer = layout.layer(number, 0)
-        gridded = [TRACK_FILL if pattern == TRACKS else pattern for pattern in patterns if pattern != ROWS]
+        gridded = [TRACK_STRIPS[pattern][0] if pattern in TRACK_STRIPS else pattern for pattern in patterns if pattern != ROWS]
         margin = min(min(x - width, y - height) for width, height, x, y in gridded) / 2
         placements = []
         for pattern in patterns:
             if pattern == ROWS:
                 width, height = ROW_FILL
                 placements.append((width, height, (width + ROW_FILL_SPACE, row_height), (0.0, row_bottom + (row_height - height) / 2 - margin)))
-            elif pattern == TRACKS:
-                width, height, *step = TRACK_FILL
-                placements += [(width, height, step, ((phase + 0.5) * TRACK_PITCH - width / 2 - margin, 0.0)) for phase in range(3)]
+            elif pattern in TRACK_STRIPS:
+                (width, height, *step), centre = TRACK_STRIPS[pattern]
+                placements += [(width, height, step, ((phase + centre) * TRACK_PITCH - width / 2 - margin, 0.0)) for phase in range(3)]
             else:
                 width, height, *step = pattern
                 placements.append((width, height, step, (0.0, 0.0)))
