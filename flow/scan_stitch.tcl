@@ -26,10 +26,11 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# a synchronizer's first stage may end no segment: its output would then feed
-# a latch or a scan-out gate beside the next stage
+# a synchronizer's stage before its last may end no segment: its output
+# would then feed a latch or a scan-out gate beside the next stage. Synthesis
+# names the last stage by the output (q) and the others stage[]
 proc synchronizer_stage {inst} {
-    regexp {sync[a-z_]*\.stage\\?\[0\\?\]} [$inst getName]
+    regexp {sync[a-z_]*\.stage\\?\[} [$inst getName]
 }
 
 # each chain's share of every group, so that chain lengths differ by one at most

@@ -133,7 +133,7 @@ reason = "Gray-coded pointers and the receive-path reset handshake of the asynch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*_cdc.request", "*_request.request", "u_core.u_regs.u_avi_format.request", "*.u_request_sync.stage[1]"]
+from = ["*_cdc.request", "*_request.request", "u_core.u_regs.u_avi_format.request", "*.u_request_sync.q"]
 reason = "request and acknowledge of the four-phase handshakes of hsb_cdc_word"
 
 [[crossing]]
