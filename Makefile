@@ -91,6 +91,11 @@ include flow/check_route.mk
 include flow/signoff.mk
 include flow/handoff.mk tools/handoff.mk
 
+# the pad table of the integration notes, from the routed layout; the
+# committed copy is held to it by the sign-off
+$(BUILD_DIR)/pad_table.rst: $(BUILD_DIR)/7_route.odb scripts/pad_table
+	scripts/pad_table $(BUILD_DIR)/7_route.def $@
+
 # the register map's generated files against their source, and a hand-edited
 # table that the check must refuse
 regmap-check:

@@ -7,7 +7,7 @@ SIGNOFF_FLAGS ?=
 
 # the whole sign-off of the routed chip, then the project's own checks of what
 # it does not measure; every step runs, and the target fails if any failed
-signoff: route gds
+signoff: route gds $(BUILD_DIR)/pad_table.rst
 	@failed=0; \
 	signoff run signoff/hsb_chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
 	for target in "budgets BUDGET_STAGE=7_route" "scan-sim" "reset-sim" "equiv EQUIV_STAGE=7_route" "check" "check-route"; do \

@@ -172,6 +172,11 @@ reason = "lockup latches between scan segments of different clock subtrees or sh
 
 # scan
 
+# generated from the routed layout by scripts/pad_table
+[[rebuilt]]
+committed = "doc/pad_table.rst"
+built = "build/hsb_chip/pad_table.rst"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
