@@ -5,6 +5,7 @@ read_sdc $::env(FUNC_SDC)
 
 layout_settings
 
+
 if {$::env(PLACE_TIMING_DRIVEN)} {
     global_placement -density $::env(PLACE_DENSITY) -timing_driven
 } else {
@@ -147,6 +148,42 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # each load gets a tie cell beside it.
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
+# Timing-driven placement buffered the nets of the reset pins held high into
+# trees of up to 17 buffers, which the ties above leave in place: a branch of
+# five SRAM output registers moved beside their pins reached 2.94 ns of slew
+# at the sign-off. The buffers behind every tie go, and each load gets a tie.
+proc constant_buffers {} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+    }
+    set found {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+            lappend found [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+set block [ord::get_db_block]
+set buffers [constant_buffers]
+puts "buffers behind tie cells: [llength $buffers]"
+if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+    repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+    repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+}
+if {[llength [constant_buffers]]} { error "buffers remain behind tie cells" }
 
 estimate_parasitics -placement
 repair_design_all_modes
