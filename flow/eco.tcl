@@ -68,24 +68,6 @@ if {$mode in {capture func}} {
 }
 
 if {$mode eq "func"} {
-    # release nets that break a slew or load limit: registers moved beside
-    # their SRAM pins left some reset branches spanning 600 um
-    report_check_types -max_slew -max_capacitance -violators > $reports/eco_func_limits_before.txt
-    set limit_nets {}
-    set held_plain {}
-    foreach name [dict keys $held] {
-        dict set held_plain [string map {\\ {}} $name] $name
-    }
-    foreach line [split [read [set file [open $reports/eco_func_limits_before.txt]]] "\n"] {
-        if {![regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} continue
-        foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin]] {
-            set name [string map {\\ {}} [get_full_name $net]]
-            if {[dict exists $held_plain $name]} { dict set limit_nets [dict get $held_plain $name] 1 }
-        }
-    }
-    close $file
-    if {[dict size $limit_nets]} { unset_dont_touch [get_nets [dict keys $limit_nets]] }
-    puts "eco: [dict size $limit_nets] held reset nets released for their limits"
     repair_design_all_modes
     unset_dont_touch [get_nets [dict keys $held]]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
