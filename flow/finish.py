@@ -9,16 +9,14 @@ import klayout.db as db
 # and the space to drawn metal; each pass fills what the one before left, and
 # "rows" is the Metal1 pass between the rails of the cell rows
 SQUARE, SMALL, ROWS = (4.55, 4.55, 5.0, 5.0), (1.6, 1.6, 2.05, 2.05), "rows"
-TRACKS, ON_TRACKS, NARROW_TRACKS = "tracks", "on tracks", "narrow tracks"
-SHORT_ON_TRACKS, SHORT_NARROW_TRACKS = "short on tracks", "short narrow tracks"
+TRACKS = "tracks"
 ACROSS, SHORT = (4.9, 1.0, 5.35, 1.45), (1.0, 2.0, 1.44, 2.45)
 # the kit's smallest fill square (M2Fil.a1), last on Metal2: the windows
 # across the SRAM rows read 24.5% with the passes above, against 25%
 TINY = (1.0, 1.0, 1.42, 1.42)
 METAL_FILL = {
     "Metal1": (8, [SQUARE, ROWS, SMALL, ACROSS], 0.45),
-    "Metal2": (10, [SQUARE, SMALL, TRACKS, ACROSS, SHORT, TINY, ON_TRACKS, NARROW_TRACKS, SHORT_ON_TRACKS,
-                    SHORT_NARROW_TRACKS], 0.42),
+    "Metal2": (10, [SQUARE, SMALL, TRACKS, ACROSS, SHORT, TINY], 0.42),
     "Metal3": (30, [(2.0, 2.0, 2.9, 2.9)], 0.6),
     "Metal4": (50, [(2.0, 2.0, 2.9, 2.9)], 0.6),
     "Metal5": (67, [(2.0, 2.0, 2.9, 2.9)], 0.6),
@@ -32,25 +30,19 @@ DEVICE_SPACE = 1.2
 # Metal1 boxes between the row rails (0.44 um), and their space to each other
 ROW_FILL, ROW_FILL_SPACE = (2.0, 2.3), 0.5
 # Metal2 strips centred between two tracks, in three passes a track apart, so
-# that each gap of four free tracks between wires takes one; narrower strips
-# take the gaps of three (centred on a track) and of two (between tracks).
-# The cell bands read 17% Metal2 without the narrower strips.
+# that each gap of four free tracks between wires takes one. Narrower strips
+# would fill the cell bands better, but fill under 1 um breaks M2Fil.a1.
 TRACK_PITCH = 0.48
-TRACK_STRIPS = {TRACKS: ((1.0, 4.9, 1.44, 5.35), 0.5), ON_TRACKS: ((0.6, 4.9, 1.44, 5.35), 0.0),
-                NARROW_TRACKS: ((0.38, 4.9, 1.44, 5.35), 0.5), SHORT_ON_TRACKS: ((0.6, 2.0, 1.44, 2.45), 0.0),
-                SHORT_NARROW_TRACKS: ((0.38, 2.0, 1.44, 2.45), 0.5)}
+TRACK_STRIPS = {TRACKS: ((1.0, 4.9, 1.44, 5.35), 0.5)}
 NO_METAL_FILL = (160, 0)
 ACTIV, GATPOLY, FILLER = 1, 5, 22
 NOFILL = 23
 PR_BOUNDARY = (189, 0)
 SEAL_SPACE = 2.0
 BOX_SPACE = 2.0
-# Metal1 and Metal2 squares inside the black boxes: side and pitch, um, and
-# their distance from the box edge. With no fill in the pad ring, the die's
-# Metal2 read 30.5% against the 35% that M2.j asks globally. The stand-ins
-# carry Metal2 at 83%, as a PHY's own wiring will, and with the narrow
-# strips in the cell bands the die read 35.1%; the short strips add to that.
-BOX_FILL = {8: (2.0, 2.9), 10: (4.55, 5.0)}
+# Metal1 and Metal2 squares inside the black boxes (48%): side and pitch, um,
+# and their distance from the box edge
+BOX_FILL = {8: (2.0, 2.9), 10: (2.0, 2.9)}
 BOX_FILL_EDGE = 3.0
 TILE = 250.0
 
@@ -255,7 +247,7 @@ def main_gds(args):
         cells.add(index)
         if name in args.black_box:
             boxes.add(index)
-        elif name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "bondpad_")) or name == "sg13g2_Corner":
+        elif name.startswith(("sg13g2_IOPad", "bondpad_")):
             pads.add(index)
         elif name.startswith("RM_IHPSG13"):
             macros.add(index)
@@ -264,8 +256,11 @@ def main_gds(args):
     ring = add_seal_ring(layout, top, args.seal)
     top.shapes(layout.layer(*PR_BOUNDARY)).insert(die)
 
-    # fill zone: inside the seal ring, off the black boxes, and off the pad
-    # cells and bond pads, which carry their own density
+    # Fill zone: inside the seal ring, off the black boxes, and off the pad
+    # cells and bond pads, which carry their own density. The ring's filler
+    # and corner cells take metal fill clear of their rails, and no device
+    # fill: with the whole ring bare, the die's Metal2 read 30.5% against the
+    # 35% that M2.j asks.
     seal = db.Region()
     for layer in layout.layer_indexes():
         if layout.get_info(layer).datatype == 0:
