@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 # the router's own post-route repair stops with an internal error, so each
 # round works as an ECO: repair, legalize, reroute only what changed. The
 # shift and capture rounds mend hold alone, with a small margin; the
-# functional round follows in full.
+# functional round follows in full, and a last round mends design rules.
 read_spef -corner slow $build/$::env(ECO_IN)_slow.spef
 read_spef -corner fast $build/$::env(ECO_IN)_fast.spef
 
@@ -42,7 +42,7 @@ global_route -start_incremental
 # with them held; the setup repair after it may still size and buffer them.
 # Held are the nets from each reset pin back through buffers, inverters and
 # the reset muxes to the release registers and the rst_n pad.
-if {$mode in {capture func}} {
+if {$mode in {capture func rules}} {
     set held {}
     set frontier {}
     foreach inst [$block getInsts] {
@@ -72,6 +72,10 @@ if {$mode eq "func"} {
     unset_dont_touch [get_nets [dict keys $held]]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+} elseif {$mode eq "rules"} {
+    # the functional round's new buffers routed longer than their estimate:
+    # one drove 342 fF at the sign-off against a limit of 300
+    repair_design_all_modes
 } else {
     repair_timing -hold -hold_margin $::env(ECO_TEST_HOLD_MARGIN)
 }
@@ -104,7 +108,7 @@ detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_time_limit $::en
 foreach net $port_nets {
     $net clearSpecial
 }
-if {$mode eq "capture"} {
+if {$mode in {capture rules}} {
     unset_dont_touch [get_nets [dict keys $held]]
 }
 write_stage $::env(ECO_OUT)
