@@ -45,7 +45,9 @@ export RC_FILE = $(PLATFORM)/setRC.tcl
 export UTILIZATION = 0.66
 # placed cell area over the synthesized area with the scan swap, as measured
 # at placement on the RTL with the lanes' frame copy (doc/floorplan.rst, Die
-# and core)
+# and core). The constant ties of placement since raised it to 0.0573, and
+# the cells to 66.3% of the core; sized for 66.0% the die would be 2,515 um,
+# over the die-area goal.
 export PLACE_GROWTH = 0.0552
 export SEAL_RING = 50
 export BOND_PAD = 70

@@ -150,40 +150,95 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 
 # Timing-driven placement buffered the nets of the reset pins held high into
-# trees of up to 17 buffers, which the ties above leave in place: a branch of
-# five SRAM output registers moved beside their pins reached 2.94 ns of slew
-# at the sign-off. The buffers behind every tie go, and each load gets a tie.
-proc constant_buffers {} {
+# trees of buffers and inverter pairs, up to 15 deep, which the ties above
+# leave in place: a branch of five SRAM output registers moved beside their
+# pins reached 2.94 ns of slew at the sign-off. Every pin behind such a tree
+# goes to a tie of its own value, and the tree goes.
+proc constant_trees {} {
     set nets {}
     foreach inst [$::block getInsts] {
-        if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} continue
+        if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName] -> kind]} continue
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-        }
-    }
-    set found {}
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-            lappend found [$inst getName]
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [list [$iterm getNet] [expr {$kind eq "hi"}] 0]
             }
         }
     }
-    return $found
+    set cells {}
+    set loads {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        lassign [lindex $nets $index] net value depth
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+                if {$depth > 0} { lappend loads [list $iterm $value] }
+                continue
+            }
+            dict set cells [$inst getName] $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [list [$output getNet] [expr {$kind eq "inv" ? !$value : $value}] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return [list [dict values $cells] $loads]
 }
 set block [ord::get_db_block]
-set buffers [constant_buffers]
-puts "buffers behind tie cells: [llength $buffers]"
-if {[llength $buffers]} {
-    remove_buffers {*}$buffers
-    repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
-    repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+lassign [constant_trees] cells loads
+puts "constant trees: [llength $cells] buffers and inverters, [llength $loads] pins"
+# A tie for each load took 4 points of utilization; one tie for the pins of
+# one value in each 25 um square keeps its wire short and costs no more area
+# than the trees did.
+if {[llength $cells]} {
+    set bin [expr {round(25.0 * [$block getDbUnitsPerMicron])}]
+    set groups {}
+    foreach load $loads {
+        lassign $load iterm value
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend groups [list $value [expr {$x / $bin}] [expr {$y / $bin}]] $iterm
+    }
+    foreach cell $cells {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            $iterm disconnect
+            if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+        }
+        odb::dbInst_destroy $cell
+    }
+    set count 0
+    dict for {key pins} $groups {
+        lassign $key value
+        set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] constant_tie_[incr count]]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $pins {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $tie setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+        $tie setPlacementStatus PLACED
+        set net [odb::dbNet_create $block constant_net_$count]
+        [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm [expr {[string match *hi [[$inst getMaster] getName]] ? "L_HI" : "L_LO"}]] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        foreach iterm [$inst getITerms] { $iterm disconnect }
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        odb::dbInst_destroy $inst
+    }
+    puts "constant trees: $count ties in their place"
 }
-if {[llength [constant_buffers]]} { error "buffers remain behind tie cells" }
+if {[llength [lindex [constant_trees] 0]]} { error "buffers or inverters remain behind tie cells" }
 
 estimate_parasitics -placement
 repair_design_all_modes
