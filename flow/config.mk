@@ -50,6 +50,7 @@ export UTILIZATION = 0.66
 # over the die-area goal.
 export PLACE_GROWTH = 0.0552
 export SEAL_RING = 50
+export SEAL_EDGE = 15
 export BOND_PAD = 70
 export PAD_CELL = 180
 export CORE_RING = 20

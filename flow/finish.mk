@@ -23,14 +23,17 @@ $(FINISH_MAP): $(PLATFORM)/sg13g2.map
 	done
 	mv $@.new $@
 
-# the kit's seal ring, as large as the die
-$(SEAL_GDS): $(FINISH_DEF)
+# The kit's seal ring, as large as the die, 15 um from its edge where the
+# kit's default is 25 um: the bond pads' openings then keep the 25 um from
+# the seal ring that Pad.dR recommends for wedge bonding (15.7 um at the
+# default) inside the die that 66% utilization gives.
+$(SEAL_GDS): $(FINISH_DEF) flow/sealring.py
 	@mkdir -p $(LOG_DIR)
 	size=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $<); \
 	[ -n "$$size" ] || { echo "$<: no DIEAREA from the origin"; exit 1; }; \
 	set -- $$size; \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
-	    -rd width=$$(($$1 / 1000)) -rd height=$$(($$2 / 1000)) -rd output=$@ > $(LOG_DIR)/sealring.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r flow/sealring.py \
+	    -rd width=$$(($$1 / 1000)) -rd height=$$(($$2 / 1000)) -rd edge=$(SEAL_EDGE) -rd output=$@ > $(LOG_DIR)/sealring.log 2>&1
 
 $(FINISH_GDS): $(FINISH_DEF) $(SEAL_GDS) $(FINISH_MAP) flow/finish.py $(KIT_GDS_FILES) $(wildcard phy/*.lef)
 	@mkdir -p $(REPORT_DIR)
