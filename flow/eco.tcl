@@ -4,7 +4,7 @@ read_db $build/$::env(ECO_IN).odb
 layout_settings
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
-read_sdc constraints/$mode.sdc
+read_sdc constraints/[expr {$mode eq "rules" ? "func" : $mode}].sdc
 set_propagated_clock [all_clocks]
 
 # Repair on the extracted wires of the routed layout. The global-route
