@@ -12,8 +12,11 @@ SQUARE, SMALL, ROWS = (4.55, 4.55, 5.0, 5.0), (1.6, 1.6, 2.05, 2.05), "rows"
 TRACKS = "tracks"
 ACROSS, SHORT = (4.9, 1.0, 5.35, 1.45), (1.0, 2.0, 1.44, 2.45)
 # the kit's smallest fill square (M2Fil.a1), last on Metal2: the windows
-# across the SRAM rows read 24.5% with the passes above, against 25%
-TINY = (1.0, 1.0, 1.42, 1.42)
+# across the SRAM rows read 24.5% with the passes above, against 25%. It is
+# laid again at half its step across and up, in three more passes, which
+# take the gaps that the first grid misses; a window west of the core centre
+# read 24.9% (MFil.h asks for 25%) once the pad ring took no fill.
+TINY = (1.0, 1.0, 1.42, 1.42, (0.5, 0.0), (0.0, 0.5), (0.5, 0.5))
 METAL_FILL = {
     "Metal1": (8, [SQUARE, ROWS, SMALL, ACROSS], 0.45),
     "Metal2": (10, [SQUARE, SMALL, TRACKS, ACROSS, SHORT, TINY], 0.42),
@@ -292,7 +295,7 @@ def main_gds(args):
     row_bottom, row_height = rows(args.def_file)
     for name, (number, patterns, space) in METAL_FILL.items():
         layer = layout.layer(number, 0)
-        gridded = [TRACK_STRIPS[pattern][0] if pattern in TRACK_STRIPS else pattern for pattern in patterns if pattern != ROWS]
+        gridded = [TRACK_STRIPS[pattern][0] if pattern in TRACK_STRIPS else pattern[:4] for pattern in patterns if pattern != ROWS]
         margin = min(min(x - width, y - height) for width, height, x, y in gridded) / 2
         placements = []
         for pattern in patterns:
@@ -303,8 +306,9 @@ def main_gds(args):
                 (width, height, *step), centre = TRACK_STRIPS[pattern]
                 placements += [(width, height, step, ((phase + centre) * TRACK_PITCH - width / 2 - margin, 0.0)) for phase in range(3)]
             else:
-                width, height, *step = pattern
-                placements.append((width, height, step, (0.0, 0.0)))
+                width, height, *step = pattern[:4]
+                origins = [(0.0, 0.0)] + [(step[0] * fx, step[1] * fy) for fx, fy in pattern[4:]]
+                placements += [(width, height, step, origin) for origin in origins]
         passes = [fill_pass(layout, f"hsb_fill_{name}_{at}", [(number, (margin, margin, margin + width, margin + height))],
                             (width + 2 * margin, height + 2 * margin), step, origin)
                   for at, (width, height, step, origin) in enumerate(placements)]
