@@ -10,10 +10,10 @@ CRC-protected packets over a 64-bit valid/ready port to the serializer PHY on th
 east edge. A SPI slave gives access to configuration, status and memory BIST.
 
 The design is one flat level, ``hsb_chip``, clocked at 153.6 MHz. What is seen at
-the ports and registers is specified in the interface specification
-(doc/interface.rst). The unit contracts are in doc/units.rst, the floorplan in
-doc/floorplan.rst, and the review findings with their fixes in
-doc/design_review.rst.
+the ports and registers is specified in the interface specification,
+Stanstead-HSB interface. The unit contracts are given in Units and their
+connections, the layout in Stanstead-HSB floorplan and the review findings with
+their fixes in Design review.
 
 Units
 -----
@@ -301,9 +301,12 @@ Budgets
    * - hold buffers
      - under 2% of standard-cell area
      - own script
-   * - utilization and die
-     - 66%, band density reported beside it; die within 7 mm2
-     - own script; sign-off goal
+   * - utilization
+     - 66%, held to 65.5% to 66.5%, with the band density reported beside it
+     - own script (floorplan check)
+   * - die area
+     - at most 6,325,000 um2 (goal), within 7 mm2
+     - sign-off goal
    * - throughput
      - mpixels_per_s at least 227.0
      - testbench workload run
@@ -311,13 +314,21 @@ Budgets
      - latency_over_line_cycles at most 21
      - testbench workload run
 
+Utilization is the placed standard-cell area over the core area less the SRAM
+footprints. The cell area is taken after global and detailed placement and
+their repair, with the scan flip-flops in and before the clock trees are built.
+Tap, filler and fill cells are not counted. The floorplan sizes the core for
+this figure, and the die that results is derived in Stanstead-HSB floorplan
+(section Die and core).
+
 Size
 ----
 
 Cells and flip-flops per unit from synthesis at the slow corner, against the
 estimates of the plan. The first column of figures is the first full synthesis
-(65,915 cells); the second is the synthesis after the register stages that
-routing called for (build of 17:25 UTC, 25 December 2026).
+(65,915 cells). The second is the synthesis of the flow run of 25 December 2026
+at the final outline, after the register stages that routing called for and
+the lanes' frame copy.
 
 .. list-table::
    :header-rows: 1
@@ -325,69 +336,69 @@ routing called for (build of 17:25 UTC, 25 December 2026).
    * - unit
      - estimate (cells)
      - first synthesis (cells)
-     - current (cells)
-     - current flip-flops
+     - final (cells)
+     - final flip-flops
    * - decoder
      - 14,000
      - 7,509
-     - 7,513
+     - 7,415
      - 1,602
    * - video_cdc
      - 2,000
      - 3,179
-     - 3,137
+     - 3,143
      - 895
    * - pixel_lane 0 and 1
      - 33,000 each
      - 13,342 and 13,388
-     - 13,664 and 13,719
-     - 1,288 and 1,267
+     - 14,462 and 14,493
+     - 1,504 and 1,483
    * - line_buffer
      - 4,000
      - 7,747
-     - 8,304
+     - 8,110
      - 4,426
    * - audio
      - 5,000
      - 5,083
-     - 5,113
+     - 5,069
      - 1,274
    * - packetizer
      - 4,000
      - 4,457
-     - 4,840
+     - 4,636
      - 502
    * - spi_slave and regs
      - 3,000
      - 3,271
-     - 3,199
+     - 3,202
      - 741
    * - mbist
      - 4,000
      - 6,367
-     - 10,499
+     - 10,528
      - 1,448
-   * - clock_reset, reset stages and top level
+   * - clock_reset, reset stages, scan outputs and top level
      - 500
      - 1,572
-     - 1,416
+     - 1,408
      - 21
    * - chip
      - about 100,000
      - 65,915
-     - 71,404
-     - 13,464
+     - 72,466
+     - 13,896
 
-The pixel lanes come out at 40% of the estimate, because a lane needs only the
+The pixel lanes come out at 44% of the estimate, because a lane needs only the
 nine multipliers of the conversion and four of the chroma filter with their
-pipeline, and the decoder at half of it. With ``LANES`` = 2 the chip has 71,000
-cells; one lane would give 57,000, further from the planned 100,000, and could
+pipeline, and the decoder at half of it. With ``LANES`` = 2 the chip has 72,500
+cells. One lane would give 58,000, further from the planned 100,000, and could
 not carry 1440p60, so ``LANES`` stays 2. The cell area after synthesis is
-1.24 mm2, below the 1.86 mm2 at which the die limit would bind. The line buffer
-holds a third of the flip-flops, mostly the falling-edge input registers and the
-output registers of its 15 SRAM wrappers. The BIST checkers grew by 4,000 cells
-when their signature share was written as a balanced parity of each read word
-for a shorter path.
+1.27 mm2 (1.47 mm2 with the scan swap). The die limit of 7 mm2 would bind only
+at about 1.89 mm2 of placed cells. The line buffer holds a third of the
+flip-flops, mostly the falling-edge input registers and the output registers of
+its 15 SRAM wrappers. The BIST checkers grew by 4,000 cells when their signature
+share was written as a balanced parity of each read word for a shorter path.
 
 Verification
 ------------
