@@ -203,6 +203,20 @@ set pad_pin [[[$db findMaster sg13g2_IOPadIn] findMTerm pad] getBBox]
 place_bondpad -bond bondpad_70x70 -offset [list [expr {[$pad_pin xMin] / double($dbu)}] [expr {-$::env(BOND_PAD)}]] \
     {*}$pad_cells
 
+# The bond pad's port pin moves from TopMetal2 to its Metal5 layer, since no
+# signal may lie above Metal5 and ports count.
+set metal5 [$tech findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "TopMetal2"} continue
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbBox_destroy $box
+            odb::dbBox_create $pin $metal5 {*}$rect
+        }
+    }
+}
+
 # The PHYs' ports on their pins, on Metal3. A PHY's analog pin is its own
 # bond pad, so its port stands 4 um beside the pin and the route stage joins
 # the two with a short wire, which the extractor sees.
