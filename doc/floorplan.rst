@@ -125,7 +125,9 @@ Every I/O and supply pad cell (39 in all) carries the kit's bondpad_70x70 in
 the 70 um band between the seal ring and the pad cells. OpenROAD's
 place_bondpad places them from the pad instances, each abutting its pad's pad
 pin. The port of a signal pad is a pin on its bond pad (70 by 70 um on
-TopMetal2), and a supply pad's bond pad is joined to its supply net. The port
+Metal5, the highest layer that a signal may use, though the bond pad carries
+every metal up to TopMetal2), and a supply pad's bond pad is joined to its
+supply net. The port
 nets of the pads have no routing of their own. The supply ports VDD, VSS,
 IOVDD and IOVSS also have a pin of 70 by 3 um on TopMetal2 at the outer edge of
 each supply pad cell, which the shift IR-drop script takes as its sources. The

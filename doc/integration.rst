@@ -114,7 +114,8 @@ name points inside the chip (-through or -to) are left out of the models, which
 can make them tighter than the chip.
 
 The abstract's signal pins lie where the layout's ports lie: 70 by 70 um on
-TopMetal2 on the bond pad of each signal pad, and 2 by 2 um on Metal3 beside
+Metal5 on the bond pad of each signal pad (the bond pad carries every metal up
+to TopMetal2 and its opening), and 2 by 2 um on Metal3 beside
 the PHYs' analog pins for the HDMI and link pairs. The supply pins lie on
 TopMetal2, 70 by 3 um at the outer edge of each supply pad cell.
 
