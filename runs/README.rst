@@ -160,6 +160,46 @@ counts it.
      - 0 routed
      - 0
      - not measured
+   * - 66% outline, bond pads, capture round (Closure at the 66% outline)
+     - detailed route, ECO
+     - -0.830 after the ECOs; sign-off not run
+     - -90.90
+     - +0.160
+     - 0 routed
+     - 84 shorts at the supply bond pads
+     - 66.2%
+   * - SRAM input registers at their pins, reset nets held (Closure at the 66% outline)
+     - detailed route, ECO
+     - -0.480 after the ECOs
+     - -14.88
+     - +0.150
+     - 0 routed
+     - 0
+     - 65.9%
+   * - frame copy, 5 um core ring (Closure at the 66% outline)
+     - detailed route, ECO
+     - -0.150 after the ECOs
+     - -1.81
+     - +0.160
+     - 0 routed
+     - 156 (supply bond pads, ring via landings)
+     - 66.1%
+   * - bond pads joined, ECO on the sign-off's extraction (Closure at the 66% outline)
+     - detailed route, ECO, GDS
+     - +0.200 after the ECOs; sign-off setup met, 9 reset pins over the slew limit
+     - 0
+     - +0.150
+     - 0 routed
+     - 0; drc of its GDS: M2Fil.a1, Pad.dR
+     - 66.1%
+   * - constant ties, design-rule round, final layout (Closure at the 66% outline, Sign-off)
+     - detailed route, ECO, GDS
+     - +0.170 after the ECOs
+     - 0
+     - +0.160
+     - 0 routed
+     - 0
+     - 66.3%
 
 Records
 -------
@@ -176,6 +216,9 @@ Records
   final layout.
 * Timing closure: wire parasitics, register and reset stages, the power grid
   and the ECO rounds that took the routed chip to met timing.
+* Closure at the 66% outline: the outline sized from the placed cell area,
+  bond pads, register names for the rtl check, reset nets held in the routed
+  repair, constant ties, fill without the pad ring, the seal ring's edge box.
 
 The pictures ``placement.png`` and ``route.png`` were drawn from the placed and
 the routed DEF of the last run by ``make image`` and ``make route``.

@@ -21,6 +21,16 @@ if {$stage eq "1_synth"} {
 
 set block [ord::get_db_block]
 
+# bond pads are metal alone, with no cell of the libraries behind them
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "COVER"} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+}
+
 # scan outputs and their pads
 set removed 0
 foreach bterm [$block getBTerms] {

@@ -1,4 +1,14 @@
 read_db $::env(SIM_DB)
+
+# bond pads are metal alone, with no model behind them
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "COVER"} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+}
 set block [ord::get_db_block]
 
 # the register behind the serializer's tx_enable, through buffers and inverters

@@ -1,4 +1,14 @@
 read_db $::env(SIM_DB)
+
+# bond pads are metal alone, with no model behind them
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "COVER"} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+}
 set block [ord::get_db_block]
 
 # first cell behind a net that is not a buffer, delay cell or inverter, with
@@ -33,12 +43,18 @@ set tied {}
 foreach inst $counter {
     lassign [source_of [[$inst findITerm D] getNet]] gate
     if {$gate eq "NULL"} { error "[$inst getName]: D has no next-state gate" }
+    # the pin fed from the scan_en pad, on the gate or one gate before it
     set terms {}
-    foreach iterm [$gate getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        lassign [source_of [$iterm getNet]] source inversions
-        if {$source ne "NULL" && [string match *scan_en* [$source getName]]} {
-            lappend terms $iterm $inversions
+    foreach cell [list $gate {*}[lmap iterm [$gate getITerms] {
+        expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [lindex [source_of [$iterm getNet]] 0] : [continue]}
+    }]] {
+        if {$cell eq "NULL" || [llength $terms]} continue
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            lassign [source_of [$iterm getNet]] source inversions
+            if {$source ne "NULL" && [string match *scan_en* [$source getName]]} {
+                lappend terms $iterm $inversions
+            }
         }
     }
     if {[llength $terms] != 2} { error "[$gate getName] has [expr {[llength $terms] / 2}] inputs from the scan_en pad, not one" }
