@@ -6,7 +6,7 @@
 CHECK_ROUTE_DIR = $(BUILD_DIR)/check_route
 CHECK_ROUTE_INPUTS = $(CHECK_ROUTE_DIR)/inputs
 CHECK_ROUTE_FILES = $(BUILD_DIR)/7_route.def $(BUILD_DIR)/7_route.spef $(LOG_DIR)/7_route.log \
-    $(REPORT_DIR)/route_drc.rpt $(REPORT_DIR)/route_timing.txt
+    $(REPORT_DIR)/eco_rules_drc.rpt $(REPORT_DIR)/route_timing.txt
 
 check_route_copy = rm -rf $(1); mkdir -p $(1); \
     for file in $(CHECK_ROUTE_FILES); do if [ -f $$file ]; then cp -p $$file $(1)/; fi; done

@@ -85,7 +85,8 @@ if {$task eq "layout"} {
     put_figure supply $supply_pins [llength $loose] [lindex $loose 0]
 
     # Signal nets with two pins or more must carry wire. A port's net is the
-    # exception: its pin lies on its pad's pin, so nothing is routed there.
+    # exception: its pin lies on its bond pad, which abuts its pad's pin, so
+    # nothing is routed there.
     set signal_nets 0
     set unrouted {}
     foreach net [$block getNets] {
@@ -95,11 +96,15 @@ if {$task eq "layout"} {
         if {[llength $iterms] + [llength $bterms] < 2} continue
         incr signal_nets
         if {[$net getWire] ne "NULL"} continue
-        if {[llength $iterms] == 1 && [llength $bterms] == 1} {
-            set pad [[lindex $iterms 0] getBBox]
+        if {[llength $bterms] == 1 && [llength $iterms] <= 2} {
             set port [[lindex $bterms 0] getBBox]
-            if {[$pad xMin] <= [$port xMax] && [$port xMin] <= [$pad xMax]
-                    && [$pad yMin] <= [$port yMax] && [$port yMin] <= [$pad yMax]} continue
+            set touching 1
+            foreach iterm $iterms {
+                set pin [$iterm getBBox]
+                if {!([$pin xMin] <= [$port xMax] && [$port xMin] <= [$pin xMax]
+                      && [$pin yMin] <= [$port yMax] && [$port yMin] <= [$pin yMax])} { set touching 0 }
+            }
+            if {$touching} continue
         }
         lappend unrouted [$net getName]
     }
