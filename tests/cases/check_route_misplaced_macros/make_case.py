@@ -27,15 +27,16 @@ def move(name, x, y):
 
 
 line_sram = r"u_core.u_line_buffer.u_bank.g_macro\[{}\].u_sram.u_macro"
-audio_sram = r"u_core.u_audio.g_macro\[1\].u_sram.u_macro"
+inner_sram = line_sram.format(4)
 
 # one line SRAM a track east of its neighbour, on top of it
 first = placement(line_sram.format(0))
 move(line_sram.format(1), int(first.group(1)) + 480 * units // 1000, int(first.group(2)))
 
-# one audio SRAM 5 nm east, off the routing tracks
-found = placement(audio_sram)
-move(audio_sram, int(found.group(1)) + 5 * units // 1000, int(found.group(2)))
+# one line SRAM of an inner row 5 nm east, off the routing tracks (the audio
+# SRAMs' row lies on the core's lower edge, where the tracks are not held)
+found = placement(inner_sram)
+move(inner_sram, int(found.group(1)) + 5 * units // 1000, int(found.group(2)))
 
 # the serializer PHY 100 um east, across the die's edge
 found = placement("u_ser_phy")
