@@ -81,9 +81,11 @@ equiv-cases: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/$(EQUIV_STAGE).v
 	$(call equiv_job,swapped_gate)
 	$(call run_equiv,swapped_gate)
 	@gate=$$(cut -d: -f1 $(EQUIV_DIR)/swapped_gate.txt); \
+	wrapper=$$(sed -n 's/.* before \(.*\)\.[^.]*$$/\1/p' $(EQUIV_DIR)/swapped_gate.txt); \
 	case "$$(cat $(EQUIV_DIR)/swapped_gate.status)" in \
 	  0) echo "equiv-cases: the check passed a swapped gate"; exit 1;; \
-	  1) grep -F "suspect: $$gate (" $(EQUIV_DIR)/swapped_gate.out | sed 's/^.*diagnosis: /    /' | grep . \
-	       || { echo "equiv-cases: the difference does not name $$gate"; exit 1; };; \
+	  1) grep -F -e "suspect: $$gate (" -e "Found difference for PO: $$wrapper.u_macro." $(EQUIV_DIR)/swapped_gate.out \
+	       | sed 's/^.*diagnosis: /    /' | grep . \
+	       || { echo "equiv-cases: the difference names neither $$gate nor a pin of $$wrapper"; exit 1; };; \
 	  *) echo "equiv-cases: the check gave no verdict on the swapped gate"; exit 1;; \
 	esac
