@@ -90,6 +90,15 @@ Routed repair
      - utilization 66.3%; the design-rule round added one buffer for a net
        at 342 fF (limit 300)
 
+Utilization of the final layout
+-------------------------------
+
+By the floorplan check's count (placed standard cells, fill and decap left
+out, over the core less the SRAMs), the final run measures 66.3% after
+placement (1,551,628 um2), 72.3% after the clock trees (1,692,654 um2) and
+73.6% in the routed layout (1,721,702 um2, with 1,985 hold buffers of
+18,355 um2).
+
 GDS
 ---
 
@@ -111,5 +120,9 @@ would have grown the die past its goal, so the seal ring is drawn with a
 Not checked
 -----------
 
-The runs above had no drc of the final GDS before the whole sign-off; the
-whole sign-off of the final layout is recorded in the sign-off record.
+The runs above had no drc of the final GDS before the whole sign-off. The first
+whole sign-off from a clean checkout of the final flow (00:05 UTC) passed 29
+checks, drc and lvs among them, and failed routing: the signal ports stood on
+the bond pads' TopMetal2, above the Metal5 that signal nets may use. The ports
+moved to the bond pads' Metal5, and the sign-off record has the whole run that
+followed.
