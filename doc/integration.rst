@@ -96,7 +96,8 @@ or a GDS older than the routed DEF stops it.
 The simulation netlist leaves out the cells that have only supply pins and
 carry no logic: core fill (sg13g2_fill_*), pad-ring fillers and corners, the
 supply pads (sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd,
-sg13g2_IOPadIOVss). The antenna diodes stay, because they sit on signal nets.
+sg13g2_IOPadIOVss), and the bond pads, which are metal alone on the port
+nets. The antenna diodes stay, because they sit on signal nets.
 
 The parasitics are extracted once with the kit's rules (first model) and the
 technology LEF's cut resistances, as the sign-off extracts them. The corners

@@ -5,9 +5,9 @@ set out $::env(HANDOFF_DIR)
 write_abstract_lef $out/$design.lef
 
 # supply-only cells
-# Core fill, pad-ring fill, corners and supply pads have no signal pin and
-# carry no logic, so the simulation netlist leaves them out. Antenna diodes
-# stay, since they sit on signal nets.
+# Core fill, pad-ring fill, corners and supply pads have no signal pin, and
+# bond pads are metal alone: none carries logic, so the simulation netlist
+# leaves them out. Antenna diodes stay, since they sit on signal nets.
 set supply_only {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -16,7 +16,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1; break }
     }
-    if {!$signal} { dict set supply_only [$master getName] 1 }
+    if {!$signal || [$master getType] eq "COVER"} { dict set supply_only [$master getName] 1 }
 }
 puts "supply-only cells: [lsort [dict keys $supply_only]]"
 
