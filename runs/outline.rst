@@ -121,7 +121,7 @@ Not checked
 -----------
 
 The runs above had no drc of the final GDS before the whole sign-off. The first
-whole sign-off from a clean checkout of the final flow (00:05 UTC) passed 29
+whole sign-off from a clean checkout of the final flow (started 23:50 UTC) passed 29
 checks, drc and lvs among them, and failed routing: the signal ports stood on
 the bond pads' TopMetal2, above the Metal5 that signal nets may use. The ports
 moved to the bond pads' Metal5, and the sign-off record has the whole run that

@@ -1,5 +1,160 @@
+Sign-off
+========
+
+Whole sign-off of the final layout, 26 December 2026
+----------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+"Run record: closure at the 66% outline" with an empty build folder, starting
+00:20 UTC: the flow from synthesis to the filled GDS in 16 minutes, then the
+sign-off (00:36 to 01:45 UTC) and the project's own checks. Before the own
+checks began, the checkout was brought to commit "Routed-layout case: the
+off-track macro is a line SRAM of an inner row", whose script changes leave the
+bond pads out of the netlists that the simulations and the equivalence check
+write, let the routed-layout gate accept a port net that ends on a bond pad,
+and change no layout. The run ended SIGNOFF PASS with 30 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - lock
+     - pass
+     - 2 of 2 items, 0 s
+   * - rebuilt
+     - pass
+     - 1 of 1 items, 0 s
+   * - design
+     - pass
+     - 14 of 14 items, 2 s
+   * - size
+     - pass
+     - 2 of 2 items, 15 s
+   * - placement
+     - pass
+     - 3 of 3 items, 22 s
+   * - bench
+     - pass
+     - 17 of 17 items, 49 s
+   * - structure
+     - pass
+     - 7 of 7 items, 64 s
+   * - grid
+     - pass
+     - 11 of 11 items, 72 s
+   * - antenna
+     - pass
+     - 1 of 1 items, 76 s
+   * - equiv
+     - pass
+     - 6 of 6 items, 169 s
+   * - crossings
+     - pass
+     - 17 of 17 items, 204 s
+   * - parasitics
+     - pass
+     - 3 of 3 items, 231 s
+   * - electrical
+     - pass
+     - 37 of 37 items, 247 s
+   * - corners
+     - pass
+     - 18 of 18 items, 255 s
+   * - slack
+     - pass
+     - 78 of 78 items, 266 s
+   * - coverage
+     - pass
+     - 3 of 3 items, 281 s
+   * - exceptions
+     - pass
+     - 3 of 3 items, 449 s
+   * - clocks
+     - pass
+     - 23 of 23 items, 450 s
+   * - constrained
+     - pass
+     - 33 of 33 items, 450 s
+   * - sdc
+     - pass
+     - 40 of 40 items, 451 s
+   * - macros
+     - pass
+     - 19 of 19 items, 501 s
+   * - gatesim
+     - pass
+     - 24 of 24 items, 644 s
+   * - power
+     - pass
+     - 5 of 5 items, 738 s
+   * - rtl
+     - pass
+     - 7 of 7 items, 892 s
+   * - mutants
+     - pass
+     - 2 of 2 items, 898 s
+   * - ir
+     - pass
+     - 4 of 4 items, 911 s
+   * - routing
+     - pass
+     - 6 of 6 items, 1030 s
+   * - lvs
+     - pass
+     - 27 of 27 items, 2679 s
+   * - drc
+     - pass
+     - 3 of 3 items, 3774 s
+   * - goals
+     - pass
+     - 4 of 4 items, 0 s
+   * - frozen, levels, faults, record
+     - not applicable
+     - nothing to judge (record: the run wrote runs/signoff.csv)
+
+Lines from the report::
+
+   SIGNOFF PASS hsb_chip: 30 passed; not applicable: frozen, levels, faults, record
+   figures: setup_slack_ns=0.169943 (func, slow)
+            hold_slack_capture_fast_1p32V_m40C_ns=0.051053
+            power_mw=199.7 ir_drop_pct=1.07 die_area_um2=6315169
+            synth_cells=72491 placed_cells=90716 registers=13896
+            lines_percent=99.19 branches_percent=97.64
+            mutants_percent=90.0 control_mutants_percent=85.0
+            bench_mpixels_per_s=227.29 drc_violations=0
+
+The project's own checks, run by ``make signoff`` after the sign-off:
+
+* budgets: every line passed. Insertion delay 2.638 ns (clk_core) and 3.060 ns
+  at most (shift groups, clk_shift0), skew 0.377 ns (clk_core with the SRAM
+  clock pins) and 0.351 ns at most (groups), largest group 25.50%, chains of
+  1,734 to 1,735 flip-flops (0.06%), hold buffers 1.066% of cell area,
+  TopMetal2 spacing clean, static drop at 1.25 x shift power 0.16% (VDD) and
+  0.15% (VSS).
+* scan-sim: 2 passed (shift and load-capture-unload through all eight chains of
+  the chain map on the routed netlist, rx_locked low and spi_cs_n high).
+* reset-sim: 2 passed (synthesized and routed netlists from X).
+* equiv: the routed netlist equal to the RTL (exit 0 after 329 s).
+* check: every floorplan and scan line passed (utilization 66.3%).
+* check-route: 30 passed, 0 failed.
+
+``signoff steps failed: 0``.
+
+A first whole run from a clean checkout of commit "Pad table of the routed
+layout", started 23:50 UTC on 25 December (its GDS step from commit "GDS: the
+smallest Metal2 fill square in three more passes at half its step", taken
+into the checkout before that step ran), ended SIGNOFF FAIL with 29 checks
+passed, drc (3,836 s) and lvs among them, and routing failed: the 25 signal ports stood on the bond pads'
+TopMetal2, and signal nets, ports included, may not lie above Metal5. The ports
+moved to the bond pads' Metal5 for the run above.
+
+Not run: ``signoff run signoff/hsb_chip.toml --release``, so release 1.0 is not
+made.
+
 First sign-off of the routed chip
-=================================
+---------------------------------
 
 The whole sign-off ran once on the routed layout of the clock-tree record's
 last run (build of 12:29 UTC, 25 December 2026: 65,910 synthesized cells, die
