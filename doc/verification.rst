@@ -85,12 +85,14 @@ high, and on an access in the cycle before or after A_BIST_EN changes.
      - a random mix of the above
 
 The workload run measured 227.29 Mpixel/s and a worst latency 62.6 core cycles
-inside one line period, and the runs together covered 98.9% of lines and 97.3%
-of branches (the whole sign-off of 25 December 2026, on the RTL of commit
-"Shift groups rebalanced after the register stages").
+inside one line period, and the runs together covered 99.19% of lines and
+97.64% of branches (the whole sign-off of 26 December 2026, on the RTL of
+commit "Run record: closure at the 66% outline"). The same run's mutant check
+caught 27 of 30 mutants and 17 of 20 control mutants; mutants 18, 24, 28, 93,
+95 and 105 survived, as the table below explains.
 
 The sign-off's mutant check on the RTL of commit "Shift groups rebalanced after
-the register stages" catches 26 of 30 mutants and 17 of 20 control mutants.
+the register stages" caught 26 of 30 mutants and 17 of 20 control mutants.
 Two further mutants and one further control mutant were proved equivalent. The
 check judges a mutant by the chip testbench alone, so a mutant that only a unit
 testbench catches still counts as a survivor there. In a later run of the
