@@ -6,7 +6,7 @@ PHY_VIEWS = $(wildcard phy/*.lef phy/*.lib)
 SDC = $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place image check check-cases clean unit-tests regmap-check FORCE
+.PHONY: synth floorplan scan pdn place image check check-cases floorplan-cases clean unit-tests regmap-check FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan: $(BUILD_DIR)/3_scan.odb
@@ -37,22 +37,22 @@ $(VIEWS)/%.lib: $(PLATFORM)/lib/%.lib
 $(STAMP)/1_synth: design.json tools/synth.tcl flow/synth_report.tcl flow/common.tcl $(RTL) $(SDC) $(PHY_VIEWS) $(SRAM_VIEWS) FORCE
 	$(call stamp,THREADS TECH_LEF LEF_FILES SLOW_LIB_FILES)
 
-$(STAMP)/2_floorplan: $(BUILD_DIR)/1_synth.v flow/common.tcl flow/floorplan.tcl $(wildcard phy/*.lef) FORCE
-	$(call stamp,LEF_FILES SLOW_LIB_FILES UTILIZATION PLACE_GROWTH SEAL_RING BOND_PAD PAD_CELL CORE_RING TRACK_X TRACK_Y LINE_SRAM AUDIO_SRAM SRAM_GAP SRAM_COLUMN_GAP SRAM_HALO SRAM_PIN_HALO STRIP_CHANNEL ROOT_BOX_WIDTH ROOT_BOX_HEIGHT MARCH_DENSITY SCAN_KEEP)
+$(STAMP)/2_floorplan: $(BUILD_DIR)/1_synth.v flow/common.tcl flow/floorplan.tcl $(wildcard phy/*.lef) $(SDC) FORCE
+	$(call stamp,LEF_FILES SLOW_LIB_FILES DIE_AREA CORE_AREA UTILIZATION UTILIZATION_TOLERANCE PLACE_GROWTH SEAL_RING BOND_PAD PAD_CELL CORE_RING TRACK_X TRACK_Y LINE_SRAM AUDIO_SRAM SRAM_GAP SRAM_COLUMN_GAP SRAM_HALO SRAM_PIN_HALO STRIP_CHANNEL ROOT_BOX_WIDTH ROOT_BOX_HEIGHT MARCH_DENSITY SCAN_KEEP)
 
-$(STAMP)/3_scan: $(BUILD_DIR)/2_floorplan.odb flow/common.tcl flow/scan_swap.tcl FORCE
+$(STAMP)/3_scan: $(BUILD_DIR)/2_floorplan.odb flow/common.tcl flow/scan_swap.tcl $(SDC) FORCE
 	$(call stamp,SCAN_KEEP)
 
 $(STAMP)/4_pdn: $(BUILD_DIR)/3_scan.odb flow/common.tcl flow/pdn.tcl FORCE
 	$(call stamp,)
 
-$(STAMP)/5_place: $(BUILD_DIR)/4_pdn.odb flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/route_settings.tcl rtl/hsb_pkg.sv FORCE
+$(STAMP)/5_place: $(BUILD_DIR)/4_pdn.odb flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/route_settings.tcl rtl/hsb_pkg.sv $(SDC) FORCE
 	$(call stamp,RC_FILE SRAM_PIN_HALO PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN REPAIR_SLEW REPAIR_CAP_MARGIN SIGNAL_LAYERS ROUTE_LAYERS ROUTE_ADJUSTMENTS SCAN_KEEP SCAN_CHAINS LOCKUP_CELL)
 
-$(STAMP)/6_cts: $(BUILD_DIR)/5_place.odb flow/common.tcl flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/hold_test_modes.tcl flow/clock_report.tcl $(FAST_LIB_FILES) FORCE
+$(STAMP)/6_cts: $(BUILD_DIR)/5_place.odb flow/common.tcl flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/hold_test_modes.tcl flow/clock_report.tcl $(FAST_LIB_FILES) $(SDC) FORCE
 	$(call stamp,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_PAD_CELLS CTS_PAD_STEP SETUP_MARGIN REPAIR_SLEW REPAIR_CAP_MARGIN HOLD_MARGIN INPUT_HOLD_GUARD FAST_LIB_FILES)
 
-$(STAMP)/7_route: $(BUILD_DIR)/6_cts.odb flow/common.tcl flow/route.tcl flow/eco.tcl flow/extract.tcl flow/route_report.tcl flow/route_settings.tcl FORCE
+$(STAMP)/7_route: $(BUILD_DIR)/6_cts.odb flow/common.tcl flow/route.tcl flow/eco.tcl flow/extract.tcl flow/route_report.tcl flow/route_settings.tcl $(SDC) FORCE
 	$(call stamp,SETUP_MARGIN ECO_SETUP_MARGIN ECO_TEST_HOLD_MARGIN REPAIR_SLEW REPAIR_CAP_MARGIN HOLD_MARGIN ROUTE_LAYERS ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS ROUTE_TIME_LIMIT RCX_RULES SLOW_CAP_UNIT FAST_CAP_UNIT FAST_LIB_FILES)
 
 # picture of the placed layout, drawn by OpenROAD from the DEF
@@ -78,6 +78,19 @@ check-cases: $(BUILD_DIR)/5_place.odb
 	        echo "check_floorplan passed the case $$case"; exit 1; fi; \
 	    grep "FAIL  $$check" $(BUILD_DIR)/cases/$$case.txt || { echo "$$case: no failing $$check line"; exit 1; }; \
 	done
+
+# an outline that the synthesized cells cannot fill at the specification's
+# utilization, which the floorplan stage must refuse before it builds anything
+FLOORPLAN_CASE = $(BUILD_DIR)/cases/floorplan_small_die
+floorplan-cases: $(BUILD_DIR)/1_synth.v
+	@rm -rf $(FLOORPLAN_CASE) && mkdir -p $(FLOORPLAN_CASE)
+	@ln -s $(abspath $(BUILD_DIR))/1_synth.v $(FLOORPLAN_CASE)/1_synth.v
+	@if (set -a && . tests/cases/floorplan_small_die/case.env && BUILD_DIR=$(FLOORPLAN_CASE) REPORT_DIR=$(FLOORPLAN_CASE) \
+	    $(PNR) flow/floorplan.tcl) > $(FLOORPLAN_CASE)/floorplan.log 2>&1; then \
+	    echo "the floorplan stage built the outline of floorplan_small_die"; exit 1; fi
+	@grep "floorplan: the cells do not fit the outline" $(FLOORPLAN_CASE)/floorplan.log || \
+	    { echo "floorplan_small_die: no fit message"; tail -5 $(FLOORPLAN_CASE)/floorplan.log; exit 1; }
+	@test ! -e $(FLOORPLAN_CASE)/2_floorplan.odb || { echo "floorplan_small_die: a database was written"; exit 1; }
 
 include tools/scan.mk
 include tools/equiv.mk

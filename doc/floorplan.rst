@@ -22,11 +22,15 @@ their repair, with the scan flip-flops in and before the clock trees are
 built. Tap, filler and fill cells are not counted. The target is 66%, and the
 floorplan check holds the placed layout to 65.5% to 66.5%.
 
-The core is sized from the cell area that synthesis measured. The scan swap is
+The outline was fixed at RTL freeze and stands in the flow's settings as
+numbers: ``DIE_AREA`` (0 0 2513 2513) and ``CORE_AREA`` (320.16 320.04
+2192.64 2192.82, on the routing grid). A later synthesis therefore moves
+neither the die nor the pad ring nor the macros. The outline was derived once,
+from the cell area that synthesis measured at the freeze. The scan swap is
 added, then the growth that placement and its repair were measured to add
-(g = 0.0552, placed cell area over the synthesized area with the scan swap, at
-placement of the RTL with the lanes' frame copy). The cells are then to fill
-66% of the core less the SRAMs:
+(g = 0.0552 at the time, placed cell area over the synthesized area with the
+scan swap, at placement of the RTL with the lanes' frame copy). The cells were
+then to fill 66% of the core less the SRAMs:
 
 .. math::
 
@@ -80,8 +84,19 @@ SRAMs. Placement added 5.73% to the synthesized area with the scan swap,
 against the 5.52% that the core was sized for: the constant ties that
 placement now makes (see Placement) came after the growth was measured. Sized
 for 66.0% at the new growth, the die would be 2,515 um, over the goal, so the
-core stays as it is and the figure lies inside the check's range of 65.5% to
+outline stays as it is and the figure lies inside the check's range of 65.5% to
 66.5%.
+
+The floorplan stage now takes the measured growth of 5.73% (``PLACE_GROWTH``)
+to predict the utilization that the synthesized netlist will reach in the fixed
+core, and writes it to its report (66.15% for the release netlist, against
+66.3% measured after placement, which counts the core from its rows). It stops
+with a message that names the die 66% would need when the prediction lies
+above the band of 65.5% to 66.5% (``UTILIZATION`` and
+``UTILIZATION_TOLERANCE``), and with another when it lies below it, before it
+builds anything. It also stops when the south pads or the SRAM rows with their
+channels no longer fit the die. ``make floorplan-cases`` asks for a die of
+2,480 um and passes only if the stage refuses it (tests/cases/floorplan_small_die).
 
 Pad ring
 --------

@@ -317,8 +317,9 @@ Budgets
 Utilization is the placed standard-cell area over the core area less the SRAM
 footprints. The cell area is taken after global and detailed placement and
 their repair, with the scan flip-flops in and before the clock trees are built.
-Tap, filler and fill cells are not counted. The floorplan sizes the core for
-this figure, and the die that results is derived in Stanstead-HSB floorplan
+Tap, filler and fill cells are not counted. The outline was sized for this
+figure at RTL freeze and is fixed since: a square die of 2,513 um with its
+core inside a 320 um pad band. Its derivation is in Stanstead-HSB floorplan
 (section Die and core).
 
 Size

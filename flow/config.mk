@@ -42,13 +42,17 @@ export FUNC_SDC = constraints/func.sdc
 export RC_FILE = $(PLATFORM)/setRC.tcl
 
 # floorplan
+# The outline is fixed at RTL freeze (doc/floorplan.rst, Die and core): a
+# square die of 2,513 um and the core inside the 320 um pad band, on the
+# routing grid.
+export DIE_AREA = 0 0 2513 2513
+export CORE_AREA = 320.16 320.04 2192.64 2192.82
 export UTILIZATION = 0.66
+export UTILIZATION_TOLERANCE = 0.005
 # placed cell area over the synthesized area with the scan swap, as measured
-# at placement on the RTL with the lanes' frame copy (doc/floorplan.rst, Die
-# and core). The constant ties of placement since raised it to 0.0573, and
-# the cells to 66.3% of the core; sized for 66.0% the die would be 2,515 um,
-# over the die-area goal.
-export PLACE_GROWTH = 0.0552
+# at placement of the release layout; the floorplan stage predicts the
+# utilization with it and stops when the cells leave the band
+export PLACE_GROWTH = 0.0573
 export SEAL_RING = 50
 export SEAL_EDGE = 15
 export BOND_PAD = 70

@@ -51,29 +51,65 @@ set line_srams [lmap name [lsort -dictionary [dict keys $line_srams]] { dict get
 set audio_srams [lmap name [lsort -dictionary [dict keys $audio_srams]] { dict get $audio_srams $name }]
 set macro_area [expr {([llength $line_srams] * $line_width + [llength $audio_srams] * $audio_width) * $sram_height}]
 
-# die and core: the core less the SRAMs is sized for the placed cell area,
-# which is the synthesized area with the scan swap and what placement's
-# repair adds to it
-set planned [expr {($cell_area + $scan_area) * (1.0 + $::env(PLACE_GROWTH))}]
-set core_area [expr {$planned / $::env(UTILIZATION) + $macro_area}]
-set core_side [expr {sqrt($core_area)}]
+# die and core as fixed at RTL freeze
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+set die_side [expr {$die_x1 - $die_x0}]
+if {$die_x0 != 0 || $die_y0 != 0 || $die_y1 - $die_y0 != $die_side} {
+    error "floorplan: DIE_AREA ($::env(DIE_AREA)) is not a square from the origin"
+}
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
 set band [expr {$::env(SEAL_RING) + $::env(BOND_PAD) + $::env(PAD_CELL) + $::env(CORE_RING)}]
-set area_side [snap_up [expr {$core_side + 2 * $band}] 1.0]
+if {min($core_x0, $core_y0) < $band || max($core_x1, $core_y1) > $die_side - $band} {
+    error "floorplan: CORE_AREA ($::env(CORE_AREA)) reaches into the pad band of $band um"
+}
+foreach {value step} [list $core_x0 $::env(TRACK_X) $core_x1 $::env(TRACK_X) $core_y0 $::env(TRACK_Y) $core_y1 $::env(TRACK_Y)] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        error "floorplan: CORE_AREA ($::env(CORE_AREA)) is off the routing grid of $::env(TRACK_X) x $::env(TRACK_Y) um"
+    }
+}
+set core_x0 [snap $core_x0 $::env(TRACK_X)]
+set core_x1 [snap $core_x1 $::env(TRACK_X)]
+set core_y0 [snap $core_y0 $::env(TRACK_Y)]
+set core_y1 [snap $core_y1 $::env(TRACK_Y)]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# The cells that synthesis measured, with the scan swap and the growth that
+# placement and its repair were measured to add, must take the
+# specification's utilization of the core less the SRAMs.
+set planned [expr {($cell_area + $scan_area) * (1.0 + $::env(PLACE_GROWTH))}]
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set utilization [expr {$planned / $free_area}]
+set low [expr {$::env(UTILIZATION) - $::env(UTILIZATION_TOLERANCE)}]
+set high [expr {$::env(UTILIZATION) + $::env(UTILIZATION_TOLERANCE)}]
+set band_text [format "%.1f%% to %.1f%%" [expr {100 * $low}] [expr {100 * $high}]]
+puts [format "floorplan: the netlist's cells would take %.2f%% of the core less the SRAMs (%.0f of %.0f um2)" \
+    [expr {100 * $utilization}] $planned $free_area]
+if {$utilization > $high} {
+    error [format "floorplan: the cells do not fit the outline: %.2f%% of the core less the SRAMs, over the band of %s in a die of %.0f um, where %.0f%% needs %.0f um" \
+        [expr {100 * $utilization}] $band_text $die_side [expr {100 * $::env(UTILIZATION)}] \
+        [expr {sqrt($planned / $::env(UTILIZATION) + $macro_area) + 2 * $band}]]
+}
+if {$utilization < $low} {
+    error [format "floorplan: the cells take %.2f%% of the core less the SRAMs, under the band of %s; the outline is larger than the netlist needs" \
+        [expr {100 * $utilization}] $band_text]
+}
 
 # the south side holds the most pads, each with a filler beside it
 set south_pads [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] \
     {^u_pad_(test|scan|vdd_south|vss_south|iovdd_south|iovss_south)}]]
 set pad_width [expr {[[$db findMaster sg13g2_IOPadIn] getWidth] / double($dbu)}]
 set pad_side [expr {2 * ($::env(SEAL_RING) + $::env(BOND_PAD) + $::env(PAD_CELL)) + $south_pads * $pad_width + $south_pads + 1}]
+if {$pad_side > $die_side} {
+    error "floorplan: the $south_pads south pads need a die of $pad_side um"
+}
 
 # each row of two line macros leaves a routing channel at both of its ends
 set strip_width [expr {2 * $line_width + $::env(SRAM_COLUMN_GAP)}]
-set strip_side [snap_up [expr {$strip_width + 2 * $::env(STRIP_CHANNEL) + 2 * $band}] 1.0]
-set die_side [expr {max($area_side, $pad_side, $strip_side)}]
-set core_x0 [snap_up $band $::env(TRACK_X)]
-set core_y0 [snap_up $band $::env(TRACK_Y)]
-set core_x1 [expr {floor(($die_side - $band) / $::env(TRACK_X)) * $::env(TRACK_X)}]
-set core_y1 [expr {floor(($die_side - $band) / $::env(TRACK_Y)) * $::env(TRACK_Y)}]
+set strip_side [expr {$strip_width + 2 * $::env(STRIP_CHANNEL) + 2 * $band}]
+if {$strip_side > $die_side} {
+    error "floorplan: the SRAM rows and their channels need a die of $strip_side um"
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_side $die_side] \
@@ -393,9 +429,8 @@ puts $out [format "%-28s %12.0f" "scan swap (um2)" $scan_area]
 puts $out [format "%-28s %12.4f" "placement growth" $::env(PLACE_GROWTH)]
 puts $out [format "%-28s %12.0f" "placed cell area, planned" $planned]
 puts $out [format "%-28s %12.0f" "SRAM area (um2)" $macro_area]
-puts $out [format "%-28s %12.0f" "core area wanted (um2)" $core_area]
 puts $out [format "%-28s %12.2f x %.2f" "core (um)" $core_width $core_height]
-puts $out [format "%-28s %12.2f" "die side, cell area (um)" $area_side]
+puts $out [format "%-28s %12.2f %.2f %.2f %.2f" "core box (um)" $core_x0 $core_y0 $core_x1 $core_y1]
 puts $out [format "%-28s %12d" "pads on the south side" $south_pads]
 puts $out [format "%-28s %12.2f" "die side, south pads (um)" $pad_side]
 puts $out [format "%-28s %12.2f" "die side, strip channels (um)" $strip_side]
@@ -413,7 +448,8 @@ puts $out [format "%-28s %12.2f %9.2f" "clock root box centre (um)" $root_x $roo
 puts $out [format "%-28s %12d" "cells in the root box" $root_cells]
 puts $out [format "%-28s %12.2f x %.2f" "March box (um)" $march_width $march_height]
 puts $out [format "%-28s %12.1f%%" "utilization at synthesis" [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]
-puts $out [format "%-28s %12.1f%%" "utilization planned" [expr {100 * $planned / ($core_width * $core_height - $macro_area)}]]
+puts $out [format "%-28s %12.2f%%" "utilization planned" [expr {100 * $utilization}]]
+puts $out [format "%-28s %12s" "utilization band" $band_text]
 close $out
 
 write_stage 2_floorplan
