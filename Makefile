@@ -6,7 +6,7 @@ PHY_VIEWS = $(wildcard phy/*.lef phy/*.lib)
 SDC = $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place image check check-cases floorplan-cases clean unit-tests regmap-check FORCE
+.PHONY: synth floorplan scan pdn place image check check-cases floorplan-cases guard-cases clean unit-tests regmap-check FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan: $(BUILD_DIR)/3_scan.odb
@@ -91,6 +91,10 @@ floorplan-cases: $(BUILD_DIR)/1_synth.v
 	@grep "floorplan: the cells do not fit the outline" $(FLOORPLAN_CASE)/floorplan.log || \
 	    { echo "floorplan_small_die: no fit message"; tail -5 $(FLOORPLAN_CASE)/floorplan.log; exit 1; }
 	@test ! -e $(FLOORPLAN_CASE)/2_floorplan.odb || { echo "floorplan_small_die: a database was written"; exit 1; }
+
+# the sign-off's guard against a checkout that moves during a run
+guard-cases:
+	tests/cases/checkout_guard_moved/run.sh scripts/checkout_guard $(BUILD_DIR)/cases/checkout_guard
 
 include tools/scan.mk
 include tools/equiv.mk
