@@ -1,6 +1,10 @@
 include = "signoff/hsb_chip.limits.toml"
 design = "design.json"
 
+# Magic's extraction for lvs took 45 minutes in one whole run and over the
+# 60 minutes of the default time-out in another, on a busier machine
+patience = 6
+
 # the layout judged; -D layout=5_place takes the placed one
 [vars]
 layout = "7_route"
