@@ -1,16 +1,16 @@
 name,figure,value
 hsb_chip,bench_latency_over_line_cycles,-62.6
 hsb_chip,bench_mpixels_per_s,227.29
-hsb_chip,cell_area_um2,1.7217e+06
+hsb_chip,cell_area_um2,1.71327e+06
 hsb_chip,core_area_um2,3.5036e+06
 hsb_chip,die_area_um2,6.31517e+06
-hsb_chip,excepted_endpoints,23444
-hsb_chip,exceptions,27
-hsb_chip,hold_slack_ns,0.051053
+hsb_chip,excepted_endpoints,23454
+hsb_chip,exceptions,28
+hsb_chip,hold_slack_ns,0.051686
 hsb_chip,max_delays_ns,74.792
 hsb_chip,period_ns,6.5104
-hsb_chip,power_mw,199.715
-hsb_chip,setup_slack_ns,0.169943
+hsb_chip,power_mw,187.403
+hsb_chip,setup_slack_ns,0.209723
 hsb_chip,synth_cells,72491
-hsb_chip,timed_endpoints,140388
-hsb_chip,wire_length_um,6.53254e+06
+hsb_chip,timed_endpoints,140384
+hsb_chip,wire_length_um,6.509e+06
