@@ -346,3 +346,117 @@ lanes can reach the writer after rx_held falls, because the lanes are longer
 than the shortest hold. The writer opens a line for them only at a first pair,
 and a line cut there gives up its slot to the next frame's first line. This
 case is covered by the bench run reset_sweep.
+
+Review of ECO 1 (CONTROL.single_lane at a frame start)
+------------------------------------------------------
+
+Before the patch of ECO 1 was written, the change to the specification was
+reviewed on its own: the requirements, the released specification documents
+and the text of the change, without the RTL, the testbenches or the flow. The
+reviewer worked mode writes across frame starts, receive-path and chip resets
+alone and together at their minimum length, a BIST start and the first cycle
+after each release through it, and reported the rows below. Each fix was made
+in the specification (Stanstead-HSB interface, section Lane mode) and, where it
+says so, in the patch. The tests named are runs of the patched chip testbench
+(eco/eco1_tb.patch); nothing was re-reviewed after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO1-1
+     - A write that lands a few cycles after a frame start leaves that frame in
+       the old mode in the lanes, but a line buffer that reads its own copy of
+       CONTROL.single_lane when the frame's first pixel reaches it, about ten
+       cycles later, packs the whole frame in the new mode: lane 1's pixels
+       are lost and every line is wrong.
+     - serious
+     - The lanes decide the mode at the frame start, in their frame copy, and
+       the line buffer loses its single_lane input. It packs a lane-0 pixel as
+       single-lane exactly when lane 1 gives no pixel beside it, since lane 1
+       runs in step with lane 0 in two-lane mode and forms no pixel in
+       single-lane mode.
+     - video_1080, free-order writes 7 ns before and 896 ns after a frame's
+       first character and a 1 ns sweep across the transition; formats,
+       mid-line writes. No unit testbench lands a write in every cycle from
+       four before to sixteen after a frame start.
+   * - ECO1-2
+     - The change left other sections unedited: Units and their connections
+       still called single_lane static, and the replaced Known limitations item
+       also held the statements on audio_enable and on test_mode and scan_en.
+     - moderate
+     - Units and their connections (Conventions, Data path) and the integration
+       notes edited; the Known limitations item split, keeping both statements.
+     - Reading only. The edited text was not reviewed again.
+   * - ECO1-3
+     - The window in which a write may land in either frame was given in core
+       cycles around an event that no port shows.
+     - moderate
+     - The window is stated at the ports: 1 us on either side of the first
+       character of the frame's first active line, measured from the write's
+       last SCLK edge.
+     - video_1080, writes at 1,030 ns on either side (must land as stated) and
+       the 1 ns sweep (the transition lay between 94.5 and 126.5 ns after the
+       character); limits, one point at 1440p60. The full sweep at 1440p60 was
+       not run.
+   * - ECO1-4
+     - At 1080p60 the link words are the same in either mode, so a design that
+       applied a write a frame late, or never, would pass every check at the
+       ports.
+     - moderate
+     - STATUS.single_lane (bit 16, read-only) gives the mode of the frame in
+       progress, from lane 0's frame copy.
+     - Every lane-mode group of video_1080, formats, limits and bist reads it
+       before and after the next frame start.
+   * - ECO1-5
+     - The change did not say when lane 1 stops and restarts; stopping it at
+       the wrong moment would lose odd pixels.
+     - moderate
+     - Lane 1 has no clock gate or enable of its own. It runs in step with
+       lane 0 in both modes and forms no pixel in single-lane mode, which the
+       specification now says.
+     - video_1080, two lanes to one at the end of a frame's last line and one
+       lane to two just before a frame start.
+   * - ECO1-6
+     - The lanes are not reset by a receive-path reset, so pairs of a cut line
+       can still be in a lane when the next frame's first pair switches the
+       mode. The documents did not say what becomes of them.
+     - moderate
+     - Stated: they leave in the cut frame's mode, ahead of the next frame's
+       first pair, and are dropped with their line.
+     - formats, rx_reset and rx_locked low at each of the first eight pairs of
+       a 4:2:2 line, with the mode written in the same write, during the hold
+       or while rx_locked is low. Not run: lines of 1,920 pixels, rx_locked low
+       for one character clock, a BIST start at given pair positions.
+   * - ECO1-7
+     - "The first line sent after a reset" is often a whole line of the cut
+       frame, sent in the old mode.
+     - minor
+     - Worded as the first line that arrives after the release.
+     - formats, the rx_reset groups (line 0 of the cut frame is still sent).
+   * - ECO1-8
+     - A 1440p60 frame in single-lane mode overflows the video FIFO, not the
+       line buffer, and is counted in DROP_RATE, not DROP_OVERRUN.
+     - minor
+     - Worded so.
+     - limits, 1440p60 with one lane from the next frame: DROP_RATE rises by
+       the frame's line count, DROP_OVERRUN does not change, too_fast is set.
+   * - ECO1-9
+     - The item on no video contradicted the chip-reset item, and the line
+       buffer's mode from chip reset to the first frame was not stated.
+     - minor
+     - The no-video item holds after a frame has started; from chip reset the
+       lanes follow CONTROL.single_lane, and the packing has nothing to pack
+       before the first pixel.
+     - video_1080, single_lane written after the chip reset and before the
+       first frame. No four-state simulation of it.
+
+The reviewer could not decide two points from the documents: whether a timing
+exception rested on the field being static (none does: no constraint names the
+path), and whether rx_locked low for exactly one character clock is always
+caught, which is older than the change and not altered by it.

@@ -399,10 +399,12 @@ Known limitations
 * The hold false paths through rx_locked and link_up in the capture and shift
   modes rest on the test conditions above. No proof or assertion covers a pin
   that changes during a test.
-* CONTROL.single_lane and CONTROL.audio_enable are to stay static while traffic
-  runs. A change of single_lane in traffic leaves the line in progress and the
-  next line undefined, and their contents are not checked. A change of
+* CONTROL.audio_enable is to stay static while traffic runs. A change of
   test_mode or scan_en in traffic was not analysed.
+* In release 1.0, CONTROL.single_lane is to stay static while traffic runs: a
+  change in traffic leaves the line in progress and the next line undefined,
+  and their contents are not checked. From release 1.1 (ECO 1) a change takes
+  effect at the next frame start (Stanstead-HSB interface, section Lane mode).
 * Not covered by the chip testbench: three- and six-channel audio, 4:2:2 lines
   of odd length, and a write and a hardware update of one register in the same
   cycle. LAST_LINE's line count after a receive-path reset is checked against

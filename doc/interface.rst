@@ -382,10 +382,75 @@ doc/registers.toml.
 
 .. include:: registers_table.rst
 
-CONTROL.single_lane is meant to be changed while no video arrives, or while the
-receive path is held in reset by CONTROL.rx_reset. A change while lines arrive
-leaves the line in progress and the next line undefined. Either can be sent with
-wrong pixels and a wrong pixel count, or be lost. The lines after them are whole.
+Lane mode
+~~~~~~~~~
+
+In release 1.0, CONTROL.single_lane is meant to be changed while no video
+arrives, or while the receive path is held in reset by CONTROL.rx_reset. A change
+while lines arrive leaves the line in progress and the next line undefined.
+Either can be sent with wrong pixels and a wrong pixel count, or be lost. The
+lines after them are whole.
+
+From release 1.1 (ECO 1), CONTROL.single_lane may be written at any time. Every
+frame is formed in one lane mode, the value that CONTROL.single_lane holds at the
+frame start. The frame start is the core cycle in which the pixel lanes take the
+frame's first pixel pair from the video FIFO. The lanes decide the mode there, and
+the line buffer's pair packing follows them pixel by pixel: lane 1 runs in step
+with lane 0 in two-lane mode and forms no pixel in single-lane mode, so a lane-0
+pixel without a lane-1 pixel beside it is packed as single-lane. No other unit
+reads the field, and no timing exception rests on it. Every line sent is whole
+and formed in its frame's mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - write whose last SCLK edge comes 1 us or more before the first character
+       of the frame's first active line on rx_char
+     - applies to that frame
+   * - write whose last SCLK edge comes 1 us or more after that character
+     - applies to the next frame
+   * - write between these two bounds
+     - applies to that frame or to the next; the order is free
+   * - the frame in progress when a write lands
+     - keeps its mode to its last line; its lines are sent whole, LINES_SENT
+       counts each, and LAST_LINE is taken at the next frame's first line as
+       before
+   * - two or more writes within one frame
+     - the next frame takes the value held at its start; a value overwritten
+       before the frame start never takes effect
+   * - receive-path reset (CONTROL.rx_reset, rx_locked low, the hold of a BIST
+       run) with or without a write before, during or after it
+     - the line in progress is dropped as before. The lanes and the line buffer
+       are not reset: pairs of the cut line still in the lanes leave in the cut
+       frame's mode, ahead of the next frame's first pair, and are dropped with
+       their line. The decoder writes nothing after the release before the
+       first line of a frame, so the first line that arrives after the release
+       is formed in the value held at that frame's start. Writing the mode
+       under CONTROL.rx_reset therefore works as in release 1.0
+   * - no video after a frame has started
+     - the mode in effect does not change, and a write applies at the next frame
+       start. A source that stops inside a frame and resumes in the same frame
+       without a receive-path reset keeps that frame's mode
+   * - chip reset (rst_n) until the first frame start
+     - the lanes follow CONTROL.single_lane, and the first frame takes the value
+       held at its start. The pair packing has nothing to pack until then and
+       follows the lanes from the first pixel
+   * - LANES = 1
+     - lane 0 always runs alone; CONTROL.single_lane reads as written and has no
+       effect, and STATUS.single_lane reads 1
+
+A read of CONTROL returns the value written at once. Release 1.1 adds the
+read-only field STATUS.single_lane (bit 16, clk_core), the lane mode of the frame
+in progress (1 when lane 0 alone carries it). It changes one core cycle after the
+frame start and, until the first frame after chip reset, follows
+CONTROL.single_lane two core cycles later. Its reset value is 0.
+
+One lane cannot carry 1440p60. A 1440p60 frame in single-lane mode overflows the
+video FIFO in every active line, so every line of it is dropped and counted in
+DROP_RATE, and STATUS.too_fast is set. DROP_OVERRUN does not change.
 
 LAST_LINE's line count is taken when the first line of the next frame arrives.
 After a receive-path reset in mid-frame it counts the lines of the cut frame

@@ -62,8 +62,9 @@ Units
 
 The sizing parameter ``LANES`` is 2. Two lanes take a pixel each per cycle (307.2
 Mpixel/s) and carry 2560x1440 at 60 Hz. Register CONTROL.single_lane runs lane 0
-alone, which serves up to 1920x1080 at 60 Hz (153.6 Mpixel/s) and lets lane 1
-stop.
+alone, which serves up to 1920x1080 at 60 Hz (153.6 Mpixel/s), while lane 1 runs
+in step and forms no pixel. From release 1.1 the mode may change in traffic and
+takes effect at the next frame start.
 
 The line buffer offers the words of a line to the packetizer only after the
 packetizer has started that line's packet, and offers none between a line's last

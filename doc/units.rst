@@ -22,8 +22,12 @@ Conventions
   The lanes, the line buffer and audio register their configuration inputs,
   single_lane among them, once where they enter the unit, so that the wire
   from the register file has a cycle of its own. A change therefore reaches
-  them one cycle later, and CONTROL.single_lane and CONTROL.audio_enable are
-  static while traffic runs, as the other settings are.
+  them one cycle later. The lanes keep a frame copy of their settings, so a
+  change takes effect at the next frame start. CONTROL.audio_enable is static
+  while traffic runs. In release 1.0 CONTROL.single_lane is static too; from
+  release 1.1 (ECO 1) it joins the lanes' frame copy, and the line buffer
+  takes the mode from the lanes' outputs (Stanstead-HSB interface, section
+  Lane mode).
 * Pulses crossing a clock domain use ``hsb_cdc_pulse``, held words
   ``hsb_cdc_word``, single bits ``hsb_sync``. No unit instantiates a kit cell
   directly: SRAMs, clock gates, clock muxes and synchronizers only through
@@ -92,10 +96,11 @@ Data path
      - clk_front, clk_back, in_valid, in_data[52:0], cfg_format[1:0],
        cfg_matrix[143:0], cfg_offset_y[11:0], cfg_offset_c[11:0],
        cfg_offset_out[29:0], cfg_chroma[15:0], single_lane
-     - in_ready, out_valid, out_pixel[23:0], out_flags[4:0]
+     - in_ready, out_valid, out_pixel[23:0], out_flags[4:0]; from release 1.1
+       frame_single (lane mode of the frame in progress, to STATUS)
    * - line_buffer
      - clk (control), clk_bank[4:0] (the wrappers of each bank of three
-       macros), lane outputs, single_lane, rx_held, line_start, word_ready,
+       macros), lane outputs, single_lane (not from release 1.1), rx_held, line_start, word_ready,
        mem_block, slots_clear, test_mode, BIST bus
      - line_avail, line_pixels[11:0], line_number[11:0], line_first;
        word_valid, word_data[47:0], word_last; lb_idle; st_drop_overrun,

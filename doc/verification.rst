@@ -229,6 +229,66 @@ and from two to one (under CONTROL.rx_reset). A write in horizontal blanking
 already spoils the next line. LAST_LINE's line count after a receive-path reset
 is checked against a range of two values, not an exact count.
 
+Testbench of ECO 1
+------------------
+
+ECO 1 (release 1.1) changes the testbench and the model by a patch
+(eco/eco1_tb.patch), which make applies to a copy of tb/ with the RTL patch; the
+tables above describe the release 1.0 testbench, which stays as it is. The
+patched testbench was written from the interface specification (section Lane
+mode) and the review of the change (Design review, ECO 1), not from the RTL.
+The model gains the rule that a frame takes CONTROL.single_lane at its frame
+start and the value of STATUS.single_lane, and the register map gains that
+field. The lane-mode groups read STATUS.single_lane before and after the next
+frame start, read CONTROL back at once, and check LINES_SENT and LAST_LINE in
+the next frame's blanking. Every line is compared with the model: the unchecked
+window of two lines and the allowed drops of release 1.0 are gone, and
+LINES_SENT must equal the lines received exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - groups added or changed by ECO 1
+   * - video_1080
+     - single_lane written after the chip reset and before the first frame;
+       first frames on one lane; one lane to two and two lanes to one, each
+       written near the start, in the middle and near the end of a line, in
+       the horizontal blanking, at the end of a frame's last line and in the
+       vertical blanking; writes 7 ns before and 896 ns after a frame's first
+       character (either frame, whole in one mode); set and cleared in one
+       frame; one-line frames with writes 1,030 ns before and after the first
+       character, and a 1 ns sweep across the point where frames start to take
+       the write. The STATUS reads of the released groups include bit 16.
+   * - formats
+     - the released mid-line groups, now checked in full (single_lane cleared
+       in mid-line; single_lane and rx_reset in one write), single_lane written
+       while rx_reset is held, single_lane set in mid-line, and rx_reset or
+       rx_locked low at each of the first eight pairs of a 4:2:2 line with the
+       mode written in the same write, in the hold or while rx_locked is low
+   * - limits
+     - 1440p60 with one lane from the next frame: the frame in progress whole,
+       every line of the next frame dropped and counted in DROP_RATE,
+       DROP_OVERRUN unchanged, too_fast set, and the frame after whole again on
+       two lanes; one write 4 ns before a frame's first character
+   * - bist
+     - single_lane written during the BIST hold takes effect at the first frame
+       after the run
+
+The watchdogs of video_1080, formats and limits were lengthened for the longer
+runs. All twelve runs passed on the RTL of ECO 1 in the simulator (26 December
+2026), and failed on the release 1.0 RTL with the patched testbench (wrong
+pixel counts and words, lost lines, LAST_LINE and LINES_SENT off, STATUS
+wrong), on a copy of the ECO RTL whose STATUS bit follows CONTROL in place of
+the lanes, and, in the registers run alone, on a map with a wrong reset value
+for STATUS.single_lane. Not covered: a unit testbench that lands a write in
+every cycle around a frame start, the 1 ns sweep at 1440p60, rx_locked low for
+one character clock, lines of 1,920 pixels in the reset groups, a BIST start at
+given pair positions, a four-state simulation of the lane mode after reset, and
+a build with LANES = 1. The reason given above for the survival of mutant 28
+rests on the release 1.0 behaviour; the mutant check of the ECO's sign-off
+configuration runs on the patched RTL and testbench.
+
 Scan and reset simulations
 --------------------------
 
