@@ -98,6 +98,7 @@ guard-cases:
 
 include tools/scan.mk
 include tools/equiv.mk
+include tools/eco1.mk
 
 # landing checks
 ci:

@@ -1,0 +1,415 @@
+source flow/common.tcl
+read_corner_views
+read_db $::env(ECO_START)
+layout_settings
+source $::env(ECO_PATCH)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set prefix $::env(ECO_PREFIX)
+set dbu [$block getDbUnitsPerMicron]
+
+proc inst_named {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name in the layout" }
+    return $inst
+}
+
+proc pin_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+    return $iterm
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    if {$net eq "NULL"} { error "eco: net $name exists" }
+    return $net
+}
+
+# Port nets stay as routed: the PHYs' analog ports stand beside their pins
+# with a short wire that the extractor needs, and the router would take it off.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    [$bterm getNet] setSpecial
+    lappend port_nets [$bterm getNet]
+}
+
+# cells as they stand, to find what the patch changes
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set touched {}
+proc touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set ::touched [$net getName] 1
+    }
+}
+
+# The router's own ECO commands, where the flow has them, place and route
+# what the patch changes; otherwise the detailed placer and the incremental
+# global and detailed routes do.
+source flow/route_settings.tcl
+set router_hook [expr {[info exists ::env(ECO_HOOK)] ? $::env(ECO_HOOK) : ""}]
+if {$router_hook ne ""} {
+    source $router_hook
+    eco_open
+} else {
+    remove_fillers
+    global_route -start_incremental
+}
+
+# removed registers: a scan chain that ran through one now runs past it
+set removed {}
+set removed_outputs {}
+foreach name $eco_removed {
+    set inst [inst_named $name]
+    set q [[pin_of $inst Q] getNet]
+    set scan_in [$inst findITerm SCD]
+    if {$q ne "NULL"} {
+        if {[llength [$q getBTerms]]} { error "eco: $name drives a port" }
+        foreach iterm [$q getITerms] {
+            set master [[$iterm getInst] getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" || ([string match sg13g2_dllrq* [$master getName]] && $pin eq "D")} {
+                if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} { error "eco: $name is in a chain but has no scan input" }
+                $iterm disconnect
+                $iterm connect [$scan_in getNet]
+                touch [$scan_in getNet]
+                puts "eco: chain past $name to [[$iterm getInst] getName]/$pin"
+            }
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+    lappend removed $name
+    dict set removed_outputs $name $q
+    odb::dbInst_destroy $inst
+}
+
+# added registers, as the scan twins of what synthesis chose, on the clock
+# and reset nets of a register that synthesis put on the same nets
+set added {}
+foreach entry $eco_added {
+    lassign $entry name cell pins
+    set scan_cell [regsub {^sg13g2_(dfrbpq?)_} $cell {sg13g2_s\1_}]
+    set master [$db findMaster $scan_cell]
+    if {$master eq "NULL"} { error "eco: no cell $scan_cell" }
+    set inst [odb::dbInst_create $block $master $name]
+    lappend added $inst
+    foreach {pin net} $pins {
+        if {![dict exists $eco_siblings $name/$pin]} continue
+        lassign [split [dict get $eco_siblings $name/$pin] /] sibling sibling_pin
+        set sibling_net [[pin_of [inst_named $sibling] $sibling_pin] getNet]
+        [pin_of $inst $pin] connect $sibling_net
+    }
+}
+
+# nets of the copied logic
+set nets {}
+set count 0
+dict for {name source} $eco_nets {
+    lassign $source kind inst_name pin
+    switch $kind {
+        gate {
+            dict set nets $name [new_net "${prefix}_n[incr count]"]
+        }
+        boundary {
+            set iterm [pin_of [inst_named $inst_name] $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [new_net "${prefix}_n[incr count]"]
+                $iterm connect $net
+            }
+            dict set nets $name $net
+        }
+        default {
+            error "eco: net $name comes from a $kind, which the patch does not handle"
+        }
+    }
+}
+
+set gates {}
+
+# Rewiring: the loads of an old output move to a new one, the scan chain
+# aside, or an inverter from the new output drives the net of a removed
+# register.
+proc is_chain_pin {iterm} {
+    set pin [[$iterm getMTerm] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    expr {$pin in {SCD SCE} || ([string match sg13g2_dllrq* $master] && $pin eq "D")}
+}
+
+set count 0
+foreach rewire $eco_rewires {
+    lassign $rewire source_inst source_pin target_inst target_pin invert
+    if {[dict exists $removed_outputs $source_inst]} {
+        set net [dict get $removed_outputs $source_inst]
+    } else {
+        set net [[pin_of [inst_named $source_inst] $source_pin] getNet]
+    }
+    if {$net eq "NULL"} { error "eco: $source_inst/$source_pin drives nothing" }
+    set target_pin_term [pin_of [inst_named $target_inst] $target_pin]
+    set target [$target_pin_term getNet]
+    if {$target eq "NULL"} {
+        set target [new_net "${prefix}_w[incr count]"]
+        $target_pin_term connect $target
+    }
+    if {$invert} {
+        if {![dict exists $removed_outputs $source_inst]} { error "eco: $source_inst still drives its net" }
+        set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] "${prefix}_r[incr count]"]
+        lappend gates $inverter
+        [pin_of $inverter A] connect $target
+        [pin_of $inverter Y] connect $net
+        puts "eco: [$net getName] from the complement of $target_inst/$target_pin"
+    } else {
+        set moved 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [is_chain_pin $iterm]} continue
+            $iterm disconnect
+            $iterm connect $target
+            incr moved
+        }
+        puts "eco: $moved loads of $source_inst/$source_pin to $target_inst/$target_pin"
+    }
+    touch $net
+    touch $target
+}
+
+# copied gates
+set count 0
+foreach entry $eco_gates {
+    lassign $entry name cell pins
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} { error "eco: no cell $cell" }
+    set inst [odb::dbInst_create $block $master "${prefix}_g[incr count]"]
+    lappend gates $inst
+    foreach {pin net} $pins {
+        [pin_of $inst $pin] connect [dict get $nets $net]
+    }
+}
+
+# endpoints onto the new logic
+dict for {endpoint net} $eco_endpoints {
+    lassign [split $endpoint /] name pin
+    if {$name eq "port"} { error "eco: port $pin changed, which the patch does not handle" }
+    set iterm [pin_of [inst_named $name] $pin]
+    touch [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect [dict get $nets $net]
+}
+
+# An added flip-flop joins the chain of the register whose clock net it
+# shares, right after it, so that it stays in that register's clock subtree
+# and shift group.
+foreach inst $added {
+    set clock [[pin_of $inst CLK] getNet]
+    set sibling ""
+    foreach iterm [$clock getITerms] {
+        set other [$iterm getInst]
+        if {$other ne $inst && [$other findITerm SCE] ne "NULL" && [lsearch $added $other] < 0} {
+            set sibling $other
+            break
+        }
+    }
+    if {$sibling eq ""} { error "eco: no scan flip-flop shares the clock of [$inst getName]" }
+    set sibling_q [[pin_of $sibling Q] getNet]
+    set q [[pin_of $inst Q] getNet]
+    if {$q eq "NULL"} {
+        set q [new_net "${prefix}_q[llength $gates]_[lsearch $added $inst]"]
+        [pin_of $inst Q] connect $q
+    }
+    foreach iterm [$sibling_q getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$pin eq "SCD" || ([string match sg13g2_dllrq* $master] && $pin eq "D")} {
+            $iterm disconnect
+            $iterm connect $q
+        }
+    }
+    [pin_of $inst SCD] connect $sibling_q
+    [pin_of $inst SCE] connect [[pin_of $sibling SCE] getNet]
+    touch $sibling_q
+    touch $q
+    puts "eco: [$inst getName] in the chain after [$sibling getName]"
+}
+
+# logic left without loads goes, a level at a time
+proc dead_gates {} {
+    set dead {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$inst isDoNotTouch]} continue
+        if {[regexp {^sg13g2_(s?dfrbp|dllrq|dlhq|slgcp|lgcp|antenna|fill|decap|tap)} [$master getName]]} continue
+        set outputs [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+        if {![llength $outputs]} continue
+        set used 0
+        foreach iterm $outputs {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]]} { set used 1 }
+            foreach load [$net getITerms] {
+                if {$load ne $iterm && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} { set used 1 }
+            }
+        }
+        if {!$used} { lappend dead $inst }
+    }
+    return $dead
+}
+
+set swept 0
+set slots {}
+while {[llength [set dead [dead_gates]]]} {
+    foreach inst $dead {
+        if {[$inst isPlaced]} {
+            dict lappend slots [[$inst getMaster] getName] [list {*}[$inst getLocation] [$inst getOrient]]
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} { touch [$iterm getNet] }
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set diodes [lmap load [$net getITerms] { if {$load ne $iterm} { $load getInst } else continue }]
+            foreach diode $diodes {
+                lappend removed [$diode getName]
+                odb::dbInst_destroy $diode
+            }
+            dict unset touched [$net getName]
+            odb::dbNet_destroy $net
+        }
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        incr swept
+    }
+}
+puts "eco: [llength $eco_removed] registers removed, $swept gates swept, [llength $added] registers and [llength $gates] gates added"
+
+# every net that lost or changed a pin, and every net on a new cell, is
+# routed again; the old wires go before the placement, so that the detailed
+# placer finds the sites under them free
+foreach inst [concat $added $gates] {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $router_hook eq ""} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+
+# A new gate takes the place of a swept gate of its kind, the one nearest to
+# the mean of the placed pins it connects to if it lies within reach, so that
+# it lands on sites that are free and among wires that served the same logic. Registers and gates
+# without such a place start at that mean, and the detailed placer
+# legalizes them with every other cell locked.
+proc pin_mean {inst placed} {
+    set sum_x 0
+    set sum_y 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst} continue
+            if {![$other_inst isPlaced] && ![dict exists $placed $other_inst]} continue
+            set box [$other_inst getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr pins
+        }
+    }
+    if {$pins == 0} { return {} }
+    return [list [expr {$sum_x / $pins}] [expr {$sum_y / $pins}]]
+}
+
+set placed {}
+set in_slots 0
+foreach pass {1 2 3 4} {
+    foreach inst [concat $added $gates] {
+        if {[dict exists $placed $inst]} continue
+        set mean [pin_mean $inst $placed]
+        if {![llength $mean]} continue
+        lassign $mean x y
+        set kind [[$inst getMaster] getName]
+        set best -1
+        if {[dict exists $slots $kind]} {
+            set index 0
+            set best_distance 0
+            foreach slot [dict get $slots $kind] {
+                set distance [expr {abs([lindex $slot 0] - $x) + abs([lindex $slot 1] - $y)}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+        }
+        if {$best >= 0 && $best_distance <= $::env(ECO_SLOT_REACH) * $dbu} {
+            lassign [lindex [dict get $slots $kind] $best] x y orient
+            dict set slots $kind [lreplace [dict get $slots $kind] $best $best]
+            $inst setOrient $orient
+            incr in_slots
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set placed $inst 1
+    }
+}
+foreach inst [concat $added $gates] {
+    if {![dict exists $placed $inst]} { error "eco: [$inst getName] connects to nothing placed" }
+}
+puts "eco: $in_slots of [llength [concat $added $gates]] new cells on the places of swept gates"
+
+if {$router_hook ne ""} {
+    eco_place_and_route
+} else {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $placed $inst]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    write_db $build/$::env(ECO_OUT)_placed.odb
+    global_route -end_incremental
+
+    filler_placement $::env(FILL_CELLS)
+    connect_supplies
+    detailed_route -output_drc $reports/eco1_patch_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+        -bottom_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 0] -top_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 1]
+}
+
+foreach net $port_nets {
+    $net clearSpecial
+}
+
+# the patch's own figures, for the run record and the sign-off's goals
+set out [open $reports/eco1_patch.txt w]
+puts $out "registers removed [llength $eco_removed]"
+puts $out "gates swept $swept"
+puts $out "registers added [llength $added]"
+puts $out "gates added [llength $gates]"
+puts $out "endpoints changed [dict size $eco_endpoints]"
+puts $out "nets routed again $rerouted"
+puts $out "removed: [lsort $removed]"
+close $out
+
+write_stage $::env(ECO_OUT)
+
+check_antennas -report_file $reports/eco1_patch_antennas.txt
