@@ -81,6 +81,7 @@ $(ECO1_BUILD)/7_route.odb: $(ECO1_STAMP)/7_route
 	$(ECO1_ENV) $(PNR) flow/route_report.tcl > $(ECO1_BUILD)/logs/7_route_report.log 2>&1 \
 	    || { tail -30 $(ECO1_BUILD)/logs/7_route_report.log; exit 1; }
 
-# fill, seal ring, bond pads and the GDS, as for the release
+# fill, seal ring, bond pads and the GDS, as for the release; the routed
+# database is the ECO's, which the release's stage rules must not build again
 $(ECO1_BUILD)/hsb_chip.gds: $(ECO1_BUILD)/7_route.odb
-	$(MAKE) --no-print-directory gds BUILD_DIR=$(ECO1_BUILD)
+	$(MAKE) --no-print-directory gds BUILD_DIR=$(ECO1_BUILD) -o $(ECO1_BUILD)/7_route.odb -o $(ECO1_BUILD)/7_route.def
