@@ -90,8 +90,23 @@ foreach name $eco_removed {
     odb::dbInst_destroy $inst
 }
 
-# added registers, as the scan twins of what synthesis chose, on the clock
-# and reset nets of a register that synthesis put on the same nets
+# Added registers, as the scan twins of what synthesis chose, go on the clock
+# and reset nets of a register that synthesis put on the same nets. The
+# layout's trees split such a net into leaves of at most the Liberty fanout
+# limit of 8, so the first leaf with room for one more load is taken.
+proc net_with_room {siblings} {
+    foreach sibling $siblings {
+        lassign [split $sibling /] name pin
+        set net [[pin_of [inst_named $name] $pin] getNet]
+        if {$net eq "NULL"} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads < 8} { return $net }
+    }
+    error "eco: no net of [lindex $siblings 0] and its [expr {[llength $siblings] - 1}] fellows has room for a load"
+}
 set added {}
 foreach entry $eco_added {
     lassign $entry name cell pins
@@ -102,9 +117,7 @@ foreach entry $eco_added {
     lappend added $inst
     foreach {pin net} $pins {
         if {![dict exists $eco_siblings $name/$pin]} continue
-        lassign [split [dict get $eco_siblings $name/$pin] /] sibling sibling_pin
-        set sibling_net [[pin_of [inst_named $sibling] $sibling_pin] getNet]
-        [pin_of $inst $pin] connect $sibling_net
+        [pin_of $inst $pin] connect [net_with_room [dict get $eco_siblings $name/$pin]]
     }
 }
 
