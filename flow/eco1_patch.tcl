@@ -122,30 +122,59 @@ foreach entry $eco_added {
 }
 
 # nets of the copied logic
+set gates {}
 set nets {}
 set count 0
+# A net of the layout with the same logic takes the new loads; of several,
+# the first with room for them under the fanout limit of 8.
+proc input_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return $loads
+}
+
 dict for {name source} $eco_nets {
-    lassign $source kind inst_name pin
+    lassign $source kind inst_name pin loads alternatives
     switch $kind {
         gate {
             dict set nets $name [new_net "${prefix}_n[incr count]"]
         }
         boundary {
-            set iterm [pin_of [inst_named $inst_name] $pin]
-            set net [$iterm getNet]
-            if {$net eq "NULL"} {
-                set net [new_net "${prefix}_n[incr count]"]
-                $iterm connect $net
+            if {![llength $alternatives]} { set alternatives [list $inst_name/$pin] }
+            set chosen ""
+            foreach alternative $alternatives {
+                set iterm [pin_of [inst_named [lindex [split $alternative /] 0]] [lindex [split $alternative /] 1]]
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    set net [new_net "${prefix}_n[incr count]"]
+                    $iterm connect $net
+                }
+                if {[input_loads $net] + $loads <= 8} {
+                    set chosen $net
+                    break
+                }
             }
-            dict set nets $name $net
+            if {$chosen eq ""} {
+                # every net of that logic is full: a buffer from the first
+                # one takes the new loads
+                set first [[pin_of [inst_named $inst_name] $pin] getNet]
+                set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "${prefix}_b[incr count]"]
+                lappend gates $buffer
+                set chosen [new_net "${prefix}_n$count"]
+                [pin_of $buffer A] connect $first
+                [pin_of $buffer X] connect $chosen
+                touch $first
+                puts "eco: [$first getName] is full, a buffer takes $loads loads"
+            }
+            dict set nets $name $chosen
         }
         default {
             error "eco: net $name comes from a $kind, which the patch does not handle"
         }
     }
 }
-
-set gates {}
 
 # Rewiring: the loads of an old output move to a new one, the scan chain
 # aside, or an inverter from the new output drives the net of a removed
