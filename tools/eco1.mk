@@ -26,7 +26,7 @@ $(ECO1_STAMP)/1_synth: $(ECO1_SRC).json tools/synth.tcl $(SRAM_VIEWS) FORCE
 	@mkdir -p $(ECO1_STAMP)
 	$(call stamp,THREADS TECH_LEF LEF_FILES SLOW_LIB_FILES)
 
-$(ECO1_STAMP)/patch: $(ECO1_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/7_route.odb scripts/eco_diff eco/eco1_rewire.txt FORCE
+$(ECO1_STAMP)/patch: $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/release.v scripts/eco_diff eco/eco1_rewire.txt FORCE
 	@mkdir -p $(ECO1_STAMP)
 	$(call stamp,SLOW_LIB_FILES)
 
@@ -46,9 +46,15 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_STAMP)/1_synth
 	    $(SYNTH) $(CURDIR)/tools/synth.tcl $(CURDIR)/$@ $(CURDIR)/$(ECO1_DIR)/reports > $(CURDIR)/$(ECO1_DIR)/logs/1_synth.log 2>&1 \
 	    || { tail -30 $(CURDIR)/$(ECO1_DIR)/logs/1_synth.log; exit 1; }
 
-# the logic that the patch adds, against the release netlist and layout
+# the routed release netlist, as repair left it
+$(ECO1_DIR)/release.v: $(BUILD_DIR)/7_route.odb flow/eco1_netlist.tcl
+	@mkdir -p $(ECO1_DIR)/logs
+	ECO_START=$(BUILD_DIR)/7_route.odb ECO_NETLIST=$@ $(PNR) flow/eco1_netlist.tcl > $(ECO1_DIR)/logs/release_netlist.log 2>&1 \
+	    || { tail -20 $(ECO1_DIR)/logs/release_netlist.log; exit 1; }
+
+# the logic that the patch adds, against the routed release netlist
 $(ECO1_DIR)/patch.tcl: $(ECO1_STAMP)/patch
-	scripts/eco_diff --layout $(BUILD_DIR)/7_route.def --rewire eco/eco1_rewire.txt $(BUILD_DIR)/1_synth.v $(ECO1_DIR)/1_synth.v \
+	scripts/eco_diff --rewire eco/eco1_rewire.txt $(ECO1_DIR)/release.v $(ECO1_DIR)/1_synth.v \
 	    $(ECO1_DIR)/patch $(SLOW_LIB_FILES) > $(ECO1_DIR)/logs/patch.log 2>&1 || { tail -20 $(ECO1_DIR)/logs/patch.log; exit 1; }
 	@grep -v '^  changed' $(ECO1_DIR)/logs/patch.log
 
