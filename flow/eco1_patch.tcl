@@ -412,6 +412,48 @@ foreach inst [concat $added $gates] {
 }
 puts "eco: $in_slots of [llength [concat $added $gates]] new cells on the places of swept gates"
 
+# Each added flip-flop then takes, of the clock leaves and reset nets that
+# would serve it, the one whose driver stands nearest, so that its wires stay
+# short (a far reset net came out over its capacitance limit).
+proc distance_to {inst net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 1e12 }
+    lassign [[$driver getInst] getLocation] x y
+    lassign [$inst getLocation] x0 y0
+    expr {abs($x - $x0) + abs($y - $y0)}
+}
+
+foreach entry $eco_added {
+    lassign $entry name cell pins
+    set inst [inst_named $name]
+    foreach {pin net} $pins {
+        if {![dict exists $eco_siblings $name/$pin]} continue
+        set iterm [pin_of $inst $pin]
+        set best [$iterm getNet]
+        set best_distance [distance_to $inst $best]
+        foreach sibling [dict get $eco_siblings $name/$pin] {
+            lassign [split $sibling /] other other_pin
+            set candidate [[pin_of [inst_named $other] $other_pin] getNet]
+            if {$candidate eq "NULL" || $candidate eq $best || [input_loads $candidate] >= 8} continue
+            set distance [distance_to $inst $candidate]
+            if {$distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best ne [$iterm getNet]} {
+            set previous [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $best
+            foreach changed [list $previous $best] {
+                touch $changed
+                if {$router_hook eq "" && [$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
+            }
+            puts "eco: $name/$pin on [$best getName]"
+        }
+    }
+}
+
 if {$router_hook ne ""} {
     eco_place_and_route
 } else {
