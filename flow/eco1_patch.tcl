@@ -412,7 +412,7 @@ foreach inst [concat $added $gates] {
 }
 puts "eco: $in_slots of [llength [concat $added $gates]] new cells on the places of swept gates"
 
-# Each added flip-flop then takes, of the clock leaves and reset nets that
+# Once placed, each added flip-flop takes, of the clock leaves and reset nets that
 # would serve it, the one whose driver stands nearest, so that its wires stay
 # short (a far reset net came out over its capacitance limit).
 proc distance_to {inst net} {
@@ -423,15 +423,16 @@ proc distance_to {inst net} {
     expr {abs($x - $x0) + abs($y - $y0)}
 }
 
-foreach entry $eco_added {
+proc nearest_leaves {} {
+  foreach entry $::eco_added {
     lassign $entry name cell pins
     set inst [inst_named $name]
     foreach {pin net} $pins {
-        if {![dict exists $eco_siblings $name/$pin]} continue
+        if {![dict exists $::eco_siblings $name/$pin]} continue
         set iterm [pin_of $inst $pin]
         set best [$iterm getNet]
         set best_distance [distance_to $inst $best]
-        foreach sibling [dict get $eco_siblings $name/$pin] {
+        foreach sibling [dict get $::eco_siblings $name/$pin] {
             lassign [split $sibling /] other other_pin
             set candidate [[pin_of [inst_named $other] $other_pin] getNet]
             if {$candidate eq "NULL" || $candidate eq $best || [input_loads $candidate] >= 8} continue
@@ -447,14 +448,16 @@ foreach entry $eco_added {
             $iterm connect $best
             foreach changed [list $previous $best] {
                 touch $changed
-                if {$router_hook eq "" && [$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
+                if {$::router_hook eq "" && [$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
             }
             puts "eco: $name/$pin on [$best getName]"
         }
     }
+  }
 }
 
 if {$router_hook ne ""} {
+    nearest_leaves
     eco_place_and_route
 } else {
     set locked {}
@@ -470,6 +473,7 @@ if {$router_hook ne ""} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+    nearest_leaves
     write_db $build/$::env(ECO_OUT)_placed.odb
     global_route -end_incremental
 
