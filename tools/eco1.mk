@@ -90,4 +90,5 @@ $(ECO1_BUILD)/7_route.odb: $(ECO1_STAMP)/7_route
 # fill, seal ring, bond pads and the GDS, as for the release; the routed
 # database is the ECO's, which the release's stage rules must not build again
 $(ECO1_BUILD)/hsb_chip.gds: $(ECO1_BUILD)/7_route.odb
+	rm -f $@ $(ECO1_BUILD)/sealring.gds
 	$(MAKE) --no-print-directory gds BUILD_DIR=$(ECO1_BUILD) -o $(ECO1_BUILD)/7_route.odb -o $(ECO1_BUILD)/7_route.def
