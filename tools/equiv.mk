@@ -5,7 +5,9 @@ EQUIV_PNR = laypnr -no_init -no_splash -threads 2 -exit
 EQUIV_STAGE ?= 5_place
 EQUIV_DIR = $(BUILD_DIR)/equiv
 EQUIV_THREADS = 8
-EQUIV_BUDGET = 900
+# The proof of the routed netlist took 330 to 490 s on a quiet machine and ran
+# past 900 s beside a second sign-off, so the wall budget leaves room for load.
+EQUIV_BUDGET = 2400
 EQUIV_CLOCKS = clk_core spi_sclk test_clk
 EQUIV_SOURCES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
