@@ -1,7 +1,8 @@
 # A round of the release's timing and design-rule repair (flow/eco.tcl) on the
 # ECO's database, with every cell that stands when the round reads it locked
-# until the round writes its result, so that repair adds and places new cells
-# but moves and resizes none of the frozen ones. A first wrapping that locked
+# until the round writes its result (fill aside, which the round takes out and
+# puts back), so that repair adds and places new cells but moves and resizes
+# none of the frozen ones. A first wrapping that locked
 # them only around the detailed placement still let the repair move six.
 rename read_db release_read_db
 proc read_db {args} {
@@ -9,6 +10,7 @@ proc read_db {args} {
     set ::eco_locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[regexp {^sg13g2_(fill|decap)_} [[$inst getMaster] getName]]} continue
         $inst setPlacementStatus LOCKED
         lappend ::eco_locked $inst
     }
