@@ -200,6 +200,22 @@ counts it.
      - 0 routed
      - 0
      - 66.3%
+   * - Gray-pointer bound, fixed outline: release 1.0 (Sign-off, Release 1.0)
+     - detailed route, ECO, GDS
+     - +0.210 after the ECOs; sign-off +0.210
+     - 0
+     - +0.150
+     - 0 routed
+     - 0
+     - 66.2%
+   * - ECO 1 on the release 1.0 database (ECO 1)
+     - patch, incremental route, ECO, GDS
+     - +0.210 after the ECOs
+     - 0
+     - +0.160
+     - not reported by the incremental route
+     - 0
+     - not measured
 
 Records
 -------
@@ -219,6 +235,10 @@ Records
 * Closure at the 66% outline: the outline sized from the placed cell area,
   bond pads, register names for the rtl check, reset nets held in the routed
   repair, constant ties, fill without the pad ring, the seal ring's edge box.
+* Sign-off, Release 1.0: the Gray-pointer bound, the fixed outline, the record
+  of the new placement and the release run.
+* ECO 1 (eco1.rst): the functional patch for CONTROL.single_lane, the
+  approaches that failed and the one that served.
 
 The pictures ``placement.png`` and ``route.png`` were drawn from the placed and
 the routed DEF of the last run by ``make image`` and ``make route``.

@@ -30,6 +30,13 @@ room to keep 5 um from the VSS ring (TM2.bR), so the gap is 5 um. Shift group 3
 then held 26.1% of the flip-flops; subtrees 8 and 14 traded groups (25.5% at
 most).
 
+For release 1.0 the outline was fixed at these numbers (``DIE_AREA`` and
+``CORE_AREA`` in the flow's settings); the derivation stays in Stanstead-HSB
+floorplan (section Die and core). The floorplan stage now only predicts the
+utilization with the measured growth (0.0573) and stops outside 65.5% to 66.5%
+(66.15% for this netlist); its DEF from the new settings is byte for byte the
+one the derivation gave (Sign-off, Release 1.0).
+
 Routed repair
 -------------
 

@@ -1,6 +1,145 @@
 Sign-off
 ========
 
+Release 1.0, 26 December 2026
+-----------------------------
+
+Three corrections came before the release, and then three runs.
+
+Gray-pointer bound. The read pointers of the video and audio FIFOs step every
+clk_core cycle and cross into clk_char, so their bits must arrive within the
+clk_core period of each other; the pair's bound had been the clk_char period.
+They are now bounded at 6.5104 ns (constraints, clock crossings). The worst
+slow-corner delay of each bit on the release layout, from the database and
+parasitics of the release run's sign-off, by ``scripts/gray_pointer_delays.tcl``
+(clock pin to the synchronizer's input, clock latency left out as the bound
+asks; the slack allows for the synchronizer's setup time)::
+
+   read-pointer bit (clk_core to clk_char)               delay ns  bound ns  slack ns
+   u_core.u_audio.u_fifo.read_gray[0]                       0.409     6.510     5.727
+   u_core.u_audio.u_fifo.read_gray[1]                       0.419     6.510     5.715
+   u_core.u_audio.u_fifo.read_gray[2]                       0.425     6.510     5.708
+   u_core.u_audio.u_fifo.read_gray[3]                       0.427     6.510     5.705
+   u_core.u_video_cdc.u_fifo.read_gray[0]                   0.392     6.510     5.751
+   u_core.u_video_cdc.u_fifo.read_gray[1]                   0.427     6.510     5.703
+   u_core.u_video_cdc.u_fifo.read_gray[2]                   0.427     6.510     5.706
+   u_core.u_video_cdc.u_fifo.read_gray[3]                   0.420     6.510     5.714
+   u_core.u_video_cdc.u_fifo.read_gray[4]                   0.380     6.510     5.766
+
+Fixed outline. The die and the core box stand in the flow's settings. The
+floorplan stage of the new settings wrote a floorplan DEF byte for byte equal to
+that of commit "Verification notes: bench, coverage and mutant figures of the
+final whole sign-off", built on this machine from a clean clone, and
+``scripts/compare_layouts`` on the two routed layouts gives::
+
+   die: equal (DIEAREA ( 0 0 ) ( 2513000 2513000 ) ;)
+   rows: equal (779 and 779)
+   PHYs: 2 of 2 in the same place
+   SRAMs: 17 of 17 in the same place
+   bond pads: 39 of 39 in the same place
+   corners and I/O fillers: 144 of 144 in the same place
+   pad cells: 39 of 39 in the same place
+   placed cells: 134114 and 135334, 2201 in the same place
+
+(The script exits with 1 when a fixed instance differs; a copy of the old
+floorplan DEF with one audio SRAM moved by 0.48 um made it fail.) The
+synthesized netlist is byte for byte the same as well. The placement is
+not: the new bound changed the slack of the nine pointer paths, the first
+timing-driven repair of global placement came out 40 um2 apart (112,207.944
+against 112,247.861 um2 of buffering), and the placements parted from there.
+Release 1.0 is therefore a new placement and routing of the same netlist and
+floorplan, with every fixed instance in its place.
+
+One commit for each run. ``make signoff`` writes the commit and the tracked
+files' difference from it before the sign-off and checks them after the last
+own check (``scripts/checkout_guard``; runs/signoff.csv, which a --record run
+writes, is left out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+   * - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout, empty build
+       folder, 10:09 to 12:05 UTC
+     - "Sign-off: make signoff fails when the checkout moves while it runs"
+     - SIGNOFF FAIL, 29 passed; lvs stopped when Magic's extraction passed
+       its 60-minute time-out, and record failed on exceptions (28, recorded
+       27), excepted_endpoints (23,454 against 23,444) and power (187.4 mW
+       against 199.7); every own check passed, and the guard passed
+   * - ``signoff run --record --only
+       bench,size,placement,routing,power,slack,constrained,exceptions``,
+       clean checkout with the first run's build copied in (the flow's stages
+       found their inputs unchanged and did not run again), 11:59 to 12:11 UTC
+     - "Sign-off: patience 6 for Magic's lvs extraction ..."
+     - SIGNOFF PARTIAL, 8 passed, 15 figures written to runs/signoff.csv,
+       committed as "Record: the figures of the layout that the Gray-pointer
+       bound placed anew ..."; the guard passed
+   * - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout, empty build
+       folder, 12:12 to 14:26 UTC
+     - "Record: the figures of the layout that the Gray-pointer bound placed
+       anew ..." (release 1.0)
+     - SIGNOFF PASS with the release bars, 31 passed; every own check passed but equiv, which ran out of its wall budget (below); the guard passed
+
+The release run's sign-off, with ``--release``, read every check with its
+release bars and passed them all (``release: true`` in its report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - lock, rebuilt, design, size, placement, bench, grid, antenna,
+       structure, coverage, equiv, crossings, parasitics, electrical, corners,
+       slack, macros, gatesim, exceptions, clocks, constrained, sdc, power, ir,
+       rtl, routing, mutants, goals, record
+     - pass
+     - bench 12 runs; coverage 99.19% of lines, 97.64% of branches; mutants
+       27 of 30 and 17 of 20; gatesim 24 of 24 (BIST passes on the final
+       netlist); record 17 of 17 figures within 2%
+   * - drc
+     - pass
+     - 3 of 3 items, 3,633 s (kit's rules with density; the extra rules are
+       left out for a release of over 10,000 cells)
+   * - lvs
+     - pass
+     - 27 of 27 items, 5,090 s; 135,575 instances, 92,046 nets and 39 ports
+       compared
+   * - frozen, levels, faults
+     - not applicable
+     - nothing to judge
+
+Lines from the report::
+
+   SIGNOFF PASS hsb_chip: 31 passed; not applicable: frozen, levels, faults
+   figures: setup_slack_ns=0.20972 (func and mbist, slow) setup_slack_capture_slow=0.915
+            hold_slack_ns=0.051686 (capture, fast) hold_slack_func_fast=0.1547
+            power_mw=187.4 ir_drop_pct=1.0125 (VSS; VDD 0.8935) die_area_um2=6315169
+            synth_cells=72491 placed_cells=91148 registers=13896 cell_area_um2=1713265
+            lines_percent=99.19 branches_percent=97.64 mutants_percent=90.0
+            control_mutants_percent=85.0 bench_mpixels_per_s=227.29 drc_violations=0
+
+Against the last record, before this release, the layout's new placement moved
+power from 199.7 to 187.4 mW (clock power 80.4 mW), setup from +0.170 to
++0.210 ns and hold from +0.0511 to +0.0517 ns; the exceptions rose by the
+Gray-pointer bound (28, with 23,454 excepted endpoints). The record run renewed
+these figures before the release run.
+
+The project's own checks after it: budgets passed every line (insertion delay
+2.611 ns clk_core and 2.809 ns at most in the shift groups, skew 0.474 ns
+clk_core with the SRAM clock pins and 0.345 ns at most in the groups, chains
+of 1,734 to 1,735 flip-flops (0.06%), largest group 25.50%, hold buffers
+0.917% of cell area, TopMetal2 spacing clean, shift IR drop 0.22% on VDD and
+0.15% on VSS); scan-sim 2 passed; reset-sim 2 passed; equiv stopped undecided (``INCONCLUSIVE (exit 2): budget-exhausted`` after
+902 s, against 489 s in the first run, with a second sign-off and a flow build
+beside it), so ``make signoff`` ended with ``signoff steps failed: 1``; check
+(utilization 66.2%, every floorplan and scan line) and check-route (30 passed)
+passed. The equivalence check's budget is now 2,400 s (tools/equiv.mk), and
+``make equiv EQUIV_STAGE=7_route EQUIV_BUDGET=2400`` on the same checkout and
+build, run alone afterwards, proved the routed netlist equal to the RTL (exit 0 after 535 s, 14:28 to 14:37 UTC).
+
 Whole sign-off of the final layout, 26 December 2026
 ----------------------------------------------------
 
