@@ -184,10 +184,8 @@ start = "build/hsb_chip/7_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_core.u_line_buffer.u_pack.single$_DFF_PN0_", "u_core.u_regs._3469_", "load_slew21911",
     "u_core.u_lane0.frame_single$_DFFE_PN0P_", "u_core.u_lane0.single$_DFFE_PN0P_",
-    "u_core.dual.u_lane1.frame_single$_DFFE_PN0P_", "u_core.dual.u_lane1.single$_DFFE_PN0P_",
-    "fanout24684", "fanout24767", "load_slew33724", "load_slew36199", "rebuffer18638",
-    "u_core.u_line_buffer.u_bank._0991_"]
-reason = "placement: the patch removes the pair packing's lane-mode register, whose output an inverter from valid_1 now drives, and the read-mux gate and slew buffer that no longer drive anything; the functional repair round upsizes four buffers on the new paths, which legalization moves by 4 to 92 um, and shifts two neighbours by 1.4 um; clock_tree: the patch adds the frame copy and the window's copy of the lane mode in each lane, on a clock leaf of a flip-flop of the same lane with room under the fanout limit"
+    "u_core.dual.u_lane1.frame_single$_DFFE_PN0P_", "u_core.dual.u_lane1.single$_DFFE_PN0P_"]
+reason = "placement: the patch removes the pair packing's lane-mode register, whose output an inverter from valid_1 now drives, and the read-mux gate and slew buffer that no longer drive anything; clock_tree: the patch adds the frame copy and the window's copy of the lane mode in each lane, each on the clock leaf of its lane nearest to it with room under the fanout limit"
 
 # the ECO's own targets, from its estimate before the first run: 16 cells of
 # the patch (4 flip-flops, 11 copied gates and an inverter) and the hold and
