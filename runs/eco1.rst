@@ -1,0 +1,169 @@
+ECO 1: CONTROL.single_lane at a frame start
+===========================================
+
+ECO 1 lets CONTROL.single_lane change in traffic: each frame takes the lane
+mode at its frame start (Stanstead-HSB interface, section Lane mode). It is made
+as a functional patch on the routed database of release 1.0. The frozen RTL,
+testbench, constraints and release scripts are not edited; ``make eco1`` applies
+eco/'s patches to a copy of the sources, synthesizes the copy with the release's
+script and settings, and patches the routed release database. The figures
+below are from ``make eco1`` of 26 December 2026, 14:35 to 14:50 UTC, at
+commit "ECO 1 stage: the rounds leave fill cells unlocked ...", on the release
+1.0 layout (a build of the release's flow inputs from a clean checkout,
+identical to the release run's DEF).
+
+Patch
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - RTL patch (eco/eco1_rtl.patch)
+     - 5 files; the lanes' frame copy and window take the lane mode, the pair
+       packing loses its single_lane input, STATUS bit 16
+   * - testbench and model patch (eco/eco1_tb.patch)
+     - tb/hsb_tb.sv, tb/hsb_model_pkg.sv and the register map
+   * - layout patch
+     - 5 endpoints with new logic, 3 outputs whose loads move
+       (eco/eco1_rewire.txt), 4 flip-flops and 11 gates added (10 copied and
+       an inverter), 1 flip-flop and 2 gates removed, 49 nets routed again
+   * - after the repair rounds
+     - 230 cells added (the 15 of the patch, 125 hold buffers, 83 buffers of
+       the setup repair, 5 slew and 2 fanout buffers), 3 removed; no cell of
+       the release layout moved or resized
+
+The patch is found by ``scripts/eco_diff``. It pairs the registers, macros and
+pads of the release netlist and the new one by name and compares every input
+pin of them by function, with 8,192 random words at the registers' outputs and
+the ports. The loads that the change moves are listed by hand
+(eco/eco1_rewire.txt): the window of each lane reads its own copy of the lane
+mode in place of the boundary register ``front_single``, and the pair packing's
+``single`` register gives way to an inverter from ``valid_1``. With those moves
+taken into the routed release netlist, 5 of 45,400 endpoints differ: the D
+inputs of the four new flip-flops and bit 16 of the status read register. Their
+logic (10 gates) is copied from the new synthesis down to nets of the routed
+release netlist with the same structure or the same function, each on a net
+with room under the fanout limit of 8. The comparison reads the routed netlist,
+not the synthesized one, because repair had inverted nets inside the cones that
+keep their synthesized names.
+
+``flow/eco1_patch.tcl`` makes the edits on the routed database, stitches each
+new flip-flop into the scan chain right after a flip-flop on the same clock
+leaf, sweeps gates that drive nothing, places the new cells with the detailed
+placer while every other cell is locked, moves each new flip-flop to the
+nearest clock leaf and reset net with room, and routes the changed nets by an
+incremental global and detailed route, with the port nets held. The release's
+four repair rounds (``flow/eco.tcl``: shift and capture hold, functional setup
+and hold, design rules) follow through ``flow/eco1_round.tcl``, which keeps
+every cell of the layout but fill locked from reading to writing.
+
+Timing
+------
+
+From the flow's report of the routed layout (route_timing.txt), slow corner,
+functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.0, setup / hold (ns)
+     - ECO 1, setup / hold (ns)
+   * - clk_core
+     - +0.210 / +0.150
+     - +0.200 / +0.150
+   * - clk_char
+     - +2.300 / +0.160
+     - +2.300 / +0.160
+   * - clk_spi
+     - +2.340 / +0.170
+     - +2.340 / +0.170
+   * - path_delay
+     - +2.510
+     - +2.510
+
+Sign-off runs
+-------------
+
+``signoff run signoff/hsb_chip_eco1.toml`` ran three times on ECO layouts, none
+to the end, and once restricted on the last one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - result
+     - what followed
+   * - logic found against the synthesized release netlist (12:29 UTC)
+     - bench, equiv-free checks and frozen (7 of 7) passed; gatesim failed in
+       five runs (STATUS.single_lane wrong before the first frame, wrong line
+       words); stopped after gatesim
+     - repair had inverted nets inside the cones that the synthesized netlist
+       names alike, so a reused net (the frame copy's load enable) came out
+       inverted; the logic is now found against the routed release netlist
+       itself
+   * - logic found against the routed netlist (13:28 UTC, with --record)
+     - passed: equiv (the ECO netlist against the patched RTL), gatesim 24 of
+       24 (BIST passes on the final netlist), mutants (26 of 30 and 17 of 20;
+       a new survivor, 26, lane 1's term_valid never reset), frozen 7 of 7,
+       slack, ir, power, routing, rtl and 18 more; failed electrical: a reset
+       buffer at 307.9 fF (limit 300), where a new flip-flop had joined a far
+       reset net; the run was then killed by the machine's memory, before drc,
+       lvs and record
+     - new flip-flops join their clock leaf and reset net after the placement,
+       the nearest with room
+   * - nearest nets taken before the detailed placement (14:15 UTC)
+     - passed electrical, equiv, slack and 14 more; failed clocks (a new
+       flip-flop's clock pin at 311 ps of slew, limit 150, after the placer
+       moved it from the leaf it had joined), frozen (three cells moved by the
+       repair rounds outside the placer) and lvs (the GDS of an earlier patch,
+       kept by the GDS step)
+     - the nets are chosen after the placement, the rounds lock the frozen
+       cells from reading to writing (fill aside), and the GDS step writes
+       again
+   * - the layout above (``make eco1`` of 14:35 UTC), restricted run
+       ``--only frozen,clocks,electrical,slack,equiv,placement,routing,antenna,parasitics``
+     - passed: placement, antenna, equiv, parasitics, electrical (37 of 37),
+       slack (78 of 78), frozen (7 of 7, with only the 3 removed cells and the
+       4 added flip-flops excepted), clocks (23 of 23), routing (6 of 6); SIGNOFF PARTIAL with 9 passed, setup
+       +0.203 ns and hold +0.050 ns at the sign-off's corners
+     - a whole run of the configuration (drc, lvs, bench, gatesim, mutants,
+       coverage, rtl, power, ir, record and the rest) is still to come
+
+Before the first run, the own comparison of the routed ECO netlist with the
+patched synthesis (``scripts/eco_diff`` with the ECO's netlist as the old one)
+found 0 of 45,400 endpoints different.
+
+What failed on the way
+----------------------
+
+* Copying the whole cone of every endpoint whose function changed took 2,246
+  gates: the window's shift enable feeds every register of the window, and
+  synthesis had built the new enable logic differently throughout. Copied into
+  the places of the 2,415 gates that it swept, the patch left the incremental
+  global route with an overflow of 7,104 near the centre of the second SRAM row
+  (GRT-0232).
+* Matching nets of the new cones by function as well as by structure brought it
+  to 1,430 gates; the detailed placer, on the routed layout, moved 447 of them
+  by up to 524 um for want of free sites, and the detailed route stopped with
+  641 violations in a crowded window of lane 0 (DRT-9910).
+* The router's own ECO commands placed and routed that patch, and later the
+  final one, without a marker, but moved 390 cells of the release layout,
+  clock buffers among them, which the frozen placement and clock trees forbid
+  (tools/README.rst).
+* The first patched DEF stopped OpenROAD's extraction
+  (``ODB-0420 tmg_conn::detachTilePins``): the route had taken the short wires
+  off the PHYs' analog port nets. The patch now holds port nets as the release's
+  rounds do.
+* The rewiring list reduced the patch to 16 cells, and finding the logic
+  against the routed netlist to 15; the cones of the window's registers stay
+  as they were.
+* The added flip-flops first joined the first register's clock leaf and reset
+  net, two of which then had 9 and 10 loads (fanout limit 8).
+
+Not done: a whole sign-off of the ECO that passes, ``make signoff`` with both
+configurations, the own checks on the ECO layout (budgets, scan simulation with
+a chain map of the ECO, reset simulation, equivalence with the patched RTL,
+check, check-route), its hand-off views and release 1.1.
