@@ -138,7 +138,8 @@ beside it), so ``make signoff`` ended with ``signoff steps failed: 1``; check
 (utilization 66.2%, every floorplan and scan line) and check-route (30 passed)
 passed. The equivalence check's budget is now 2,400 s (tools/equiv.mk), and
 ``make equiv EQUIV_STAGE=7_route EQUIV_BUDGET=2400`` on the same checkout and
-build, run alone afterwards, proved the routed netlist equal to the RTL (exit 0 after 535 s, 14:28 to 14:37 UTC).
+build, run alone afterwards, proved the routed netlist equal to the RTL (exit 0
+after 535 s, 14:28 to 14:37 UTC).
 
 Whole sign-off of the final layout, 26 December 2026
 ----------------------------------------------------
