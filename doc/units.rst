@@ -175,7 +175,7 @@ Control
    * - regs (clk_core, clk_char)
      - register file of the interface specification; crosses the decoder's
        AVI and BCH events and the PHY status bits itself; counts the status
-       pulses; drives the cfg_ signals and the BIST start pulse
+       pulses; drives the ``cfg_*`` signals and the BIST start pulse
    * - mbist (clk_core)
      - March C- controller, one comparator and signature register for each of
        the 17 macros; entry and exit sequence below
