@@ -9,12 +9,15 @@ EQUIV_THREADS = 8
 # past 900 s beside a second sign-off, so the wall budget leaves room for load.
 EQUIV_BUDGET = 2400
 EQUIV_CLOCKS = clk_core spi_sclk test_clk
-EQUIV_SOURCES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+# the RTL to prove against, by its design description (an ECO's names its
+# patched copy)
+EQUIV_DESIGN = design.json
+EQUIV_SOURCES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(EQUIV_DESIGN))
 
 .PHONY: equiv equiv-synth equiv-cases
 
 # reference from the RTL, without the scan outputs
-$(EQUIV_DIR)/in/ref.v: design.json $(RTL) $(PHY_VIEWS) $(SRAM_VIEWS) tools/equiv.mk
+$(EQUIV_DIR)/in/ref.v: $(EQUIV_DESIGN) $(EQUIV_SOURCES) $(PHY_VIEWS) $(SRAM_VIEWS) tools/equiv.mk
 	@mkdir -p $(@D) $(LOG_DIR)
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/ref_findings.txt -o $@ $(EQUIV_SOURCES) \

@@ -4,6 +4,8 @@ ROUTED_DB = $(BUILD_DIR)/7_route.odb
 PLACED_DB = $(BUILD_DIR)/5_place.odb
 ROUTED_NETLIST = $(SIM_DIR)/7_route.v
 STITCH_MAP = $(BUILD_DIR)/chains.txt
+# the synthesized netlist of the layout's sources (an ECO's lies beside its build)
+RESET_SYNTH = $(BUILD_DIR)/1_synth.v
 CHAIN_MAP = $(BUILD_DIR)/chain_map.csv
 SIM_LIMIT = 600
 ROUTER = laypnr -no_init -no_splash -threads 1 -exit
@@ -69,7 +71,7 @@ reset-sim:
 	@rm -f $(SIM_DIR)/reset-sim.tally
 	@$(call write_netlist,$(ROUTED_DB),$(ROUTED_NETLIST))
 	@$(RUN_CHECK) $(SIM_DIR)/reset-sim.tally "reset from X, synthesized netlist" $(SIM_DIR)/reset_synth.log \
-	    $(GATE_SIM) $(BUILD_DIR)/1_synth.v $(RESET_SIM)
+	    $(GATE_SIM) $(RESET_SYNTH) $(RESET_SIM)
 	@$(RUN_CHECK) $(SIM_DIR)/reset-sim.tally "reset from X, routed netlist" $(SIM_DIR)/reset_route.log \
 	    $(GATE_SIM) $(ROUTED_NETLIST) $(RESET_SIM)
 	@$(RUN_CHECK) --summary $(SIM_DIR)/reset-sim.tally reset-sim
