@@ -106,7 +106,7 @@ ci:
 include flow/finish.mk
 include flow/budgets.mk
 include flow/check_route.mk
-include flow/signoff.mk
+include flow/signoff.mk flow/eco1_checks.mk
 include flow/handoff.mk tools/handoff.mk
 
 # the pad table of the integration notes, from the routed layout; the

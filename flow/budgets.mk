@@ -10,6 +10,9 @@ BUDGET_SDC_MODES = func mbist capture shift
 BUDGET_HOLD_LOGS_6_cts = $(LOG_DIR)/6_cts.log
 BUDGET_HOLD_LOGS_7_route = $(LOG_DIR)/6_cts.log $(LOG_DIR)/7_detail.log $(LOG_DIR)/7_eco_shift.log \
     $(LOG_DIR)/7_route.log
+# the logs whose hold insertions the layout holds, by stage or by name
+BUDGET_HOLD_SET = $(BUDGET_STAGE)
+BUDGET_HOLD_LOGS = $(BUDGET_HOLD_LOGS_$(BUDGET_HOLD_SET))
 
 # Each check writes its whole output to BUDGET_DIR and shows its verdict
 # lines. A check fails on a non-zero exit, a FAIL line or no verdict at all.
@@ -19,24 +22,25 @@ budget_run = verdict() { name=$$1; shift; out=$(BUDGET_DIR)/$$name.txt; status=0
 
 # The layout, chain map and logs are copied first and the checks read the
 # copies, because a flow run that rewrites them meanwhile would otherwise mix
-# two runs. A file that is missing stays missing, and its checks fail.
+# two runs. A file that is missing stays missing, and its checks fail. Each
+# copy is named by its whole path, since two folders can hold logs of one name.
 BUDGET_INPUTS = $(BUDGET_DIR)/inputs
-budget_copy = $(BUDGET_INPUTS)/$(notdir $(1))
+budget_copy = $(BUDGET_INPUTS)/$(subst /,_,$(1))
 
 .PHONY: budgets budget-cases
 budgets:
 	@rm -rf $(BUDGET_INPUTS); mkdir -p $(BUDGET_INPUTS)
-	@for file in $(BUDGET_LAYOUT) $(BUILD_DIR)/chains.txt $(BUDGET_HOLD_LOGS_$(BUDGET_STAGE)); do \
-	    if [ -f $$file ]; then cp -p $$file $(BUDGET_INPUTS)/; fi; \
+	@for file in $(BUDGET_LAYOUT) $(BUILD_DIR)/chains.txt $(BUDGET_HOLD_LOGS); do \
+	    if [ -f $$file ]; then cp -p $$file $(BUDGET_INPUTS)/$$(echo $$file | tr / _); fi; \
 	done
 	@failed=""; $(budget_run); \
 	for mode in func shift; do \
 	    verdict clock_tree_$$mode env BUDGET_STAGE=$(BUDGET_STAGE) BUDGET_DEF=$(call budget_copy,$(BUDGET_LAYOUT)) \
 	        BUDGET_MODE=$$mode $(BUDGET_OPENROAD) scripts/budget_clock_tree.tcl; \
 	done; \
-	verdict scan_groups scripts/budget_scan_groups $(call budget_copy,$(BUDGET_LAYOUT)) $(BUDGET_INPUTS)/chains.txt; \
+	verdict scan_groups scripts/budget_scan_groups $(call budget_copy,$(BUDGET_LAYOUT)) $(call budget_copy,$(BUILD_DIR)/chains.txt); \
 	verdict hold_buffers scripts/budget_hold_buffers $(call budget_copy,$(BUDGET_LAYOUT)) \
-	    $(foreach log,$(BUDGET_HOLD_LOGS_$(BUDGET_STAGE)),$(call budget_copy,$(log))); \
+	    $(foreach log,$(BUDGET_HOLD_LOGS),$(call budget_copy,$(log))); \
 	for mode in $(BUDGET_SDC_MODES); do \
 	    verdict clock_slew_$$mode env BUDGET_STAGE=$(BUDGET_STAGE) BUDGET_DEF=$(call budget_copy,$(BUDGET_LAYOUT)) \
 	        BUDGET_MODE=$$mode $(BUDGET_OPENROAD) scripts/budget_clock_slew.tcl; \

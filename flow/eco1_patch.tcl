@@ -247,6 +247,7 @@ dict for {endpoint net} $eco_endpoints {
 # An added flip-flop joins the chain of the register whose clock net it
 # shares, right after it, so that it stays in that register's clock subtree
 # and shift group.
+set chain_after {}
 foreach inst $added {
     set clock [[pin_of $inst CLK] getNet]
     set sibling ""
@@ -276,6 +277,7 @@ foreach inst $added {
     [pin_of $inst SCE] connect [[pin_of $sibling SCE] getNet]
     touch $sibling_q
     touch $q
+    dict lappend chain_after [$sibling getName] [$inst getName]
     puts "eco: [$inst getName] in the chain after [$sibling getName]"
 }
 
@@ -497,6 +499,28 @@ puts $out "endpoints changed [dict size $eco_endpoints]"
 puts $out "nets routed again $rerouted"
 puts $out "removed: [lsort $removed]"
 close $out
+
+# The release's stitched order with the patch's changes, which the chain map
+# of the ECO's layout is held to. A flip-flop added after a register that
+# already had one added after it stands between the two.
+set release_map [open [file join [file dirname $::env(ECO_START)] chains.txt]]
+set map [open $build/chains.txt w]
+set position {}
+while {[gets $release_map line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[string match #* $line] || [lindex $fields 1] eq "-"} {
+        puts $map $line
+        continue
+    }
+    lassign $fields chain number name group tree edge
+    if {$name in $eco_removed} continue
+    foreach flop [concat [list $name] [lreverse [expr {[dict exists $chain_after $name] ? [dict get $chain_after $name] : {}}]]] {
+        dict incr position $chain
+        puts $map [format "%d %d %s %d %d %s" $chain [dict get $position $chain] $flop $group $tree $edge]
+    }
+}
+close $release_map
+close $map
 
 write_stage $::env(ECO_OUT)
 
