@@ -290,8 +290,48 @@ rests on the release 1.0 behaviour; the mutant check of the ECO's sign-off
 configuration runs on the patched RTL and testbench. In the one ECO sign-off
 run that reached it (runs/eco1.rst), it caught 26 of 30 and 17 of 20, and
 mutant 26 (lane 1's term_valid in the matrix stage never reset) survived
-beside 18, 24, 28, 93, 95 and 105. No reason for mutant 26 has been worked
-out, and no test aims at it yet.
+beside 18, 24, 28, 93, 95 and 105. A run of the mutant check alone on
+26 December 2026 gave the same counts and survivors, with one mutant and one
+control mutant proved equivalent. The check's proofs for mutant 26 ended at
+their time limit without a result. No test is added for it, because no
+sequence at the ports shows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason
+   * - 26
+     - lane 1's term_valid in the matrix stage is never reset, and still loads
+       factor_valid at every clock edge
+     - survives. The register differs from the design's only from the fall of
+       lane 1's reset to the lane's first clock edge in that reset, where it
+       loads the reset factor_valid. The interface specification (Lane mode,
+       Resets) resets the lanes only with the chip reset, not with a
+       receive-path reset or a BIST run, and the core units leave the chip
+       reset together, three core cycles after rst_n rises. Those cycles lie
+       inside lane 1's reset whether or not clk_core runs while rst_n is low,
+       so the lane always leaves reset as the design does. Only in test mode
+       does rst_n reach the lane directly, and a reset without a test_clk edge
+       then lets lane 1 give one pixel with no flags. The specification fixes
+       nothing there but the scan chains, which the RTL does not have, and the
+       line buffer forms a pair only around a lane-0 pixel. Runs of the chip
+       testbench with extra stimulus that is not kept put rst_n low at 64
+       points with two lanes, once on 320-pixel lines at the 1080p character
+       rate and once on 640-pixel lines at the 1440p60 rate: 8 positions in
+       2-character steps from character 40 of a line, each at 8 phases of the
+       core clock. The points took four kinds of reset in turn: 1 us with
+       clk_core running, clk_core stopped from the fall of rst_n until 3.3
+       cycles after its rise, clk_core stopped from one cycle before the fall
+       until 0.5 ns after the rise, and a switch to test mode with test_clk
+       stopped, a 1 us reset, four capture cycles and a switch back without
+       another reset, which the specification does not cover. Lane 1's term
+       stage held a pixel at 39 and 46 of the falls. With the mutant it stayed
+       high until the lane's first clock edge in reset, and lane 1 gave a pixel
+       after the release only after the test-mode resets (6 and 10 times). The
+       24,644 and 48,709 link words were the same with and without the mutant,
+       and both runs passed on the design and on the mutant.
 
 Scan and reset simulations
 --------------------------
