@@ -1,6 +1,51 @@
 Sign-off
 ========
 
+Release 1.0 with every own check, 26 December 2026
+--------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of commit
+"Units: the cfg_* signals in literal text ..." (1852192) with an empty build
+folder, from 15:57 to 17:48 UTC. The commit's flow inputs equal those of the
+release commit 1402303; the commits between them add the ECO's files, documents
+and the equivalence check's larger wall budget. The flow ran from synthesis to
+the filled GDS in 21 minutes, then the sign-off and the own checks. The checkout
+guard found commit 1852192 unchanged throughout, and the run ended with
+``signoff steps failed: 0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - sign-off, ``--release``
+     - SIGNOFF PASS with the release bars (``release: true``), 31 passed; drc
+       3 of 3 (2,342 s), lvs 27 of 27 (4,026 s), record 17 of 17 figures
+       within 2%; frozen, levels and faults not applicable
+   * - budgets (7_route)
+     - pass, every line as in the release run below
+   * - scan-sim
+     - 2 passed, 0 failed
+   * - reset-sim
+     - 2 passed, 0 failed
+   * - equiv (7_route)
+     - exit 0 after 715 s, the routed netlist equal to the RTL
+   * - check
+     - all checks passed (utilization 66.24%)
+   * - check-route
+     - 30 passed, 0 failed
+
+Every figure of its report equals that of the release run of 12:12 UTC below
+(setup +0.209723 ns, hold +0.051686 ns, power 187.403 mW, IR drop 1.0125%,
+91,148 placed cells, 1,713,265 um2 of cells): the flow rebuilt the same
+layout. Lines from the report::
+
+   SIGNOFF PASS hsb_chip: 31 passed; not applicable: frozen, levels, faults
+   own check: make equiv EQUIV_STAGE=7_route
+   equiv 7_route: exit 0 after 715 s
+   checkout_guard: pass, commit 1852192e539c8b35b06e0b4e1b23734a5b7baaa6 throughout
+   signoff steps failed: 0
+
 Release 1.0, 26 December 2026
 -----------------------------
 
