@@ -14,3 +14,18 @@ hsb_chip,setup_slack_ns,0.209723
 hsb_chip,synth_cells,72491
 hsb_chip,timed_endpoints,140384
 hsb_chip,wire_length_um,6.509e+06
+hsb_chip_eco1,bench_latency_over_line_cycles,-62.6
+hsb_chip_eco1,bench_mpixels_per_s,227.29
+hsb_chip_eco1,cell_area_um2,1.71547e+06
+hsb_chip_eco1,core_area_um2,3.5036e+06
+hsb_chip_eco1,die_area_um2,6.31517e+06
+hsb_chip_eco1,excepted_endpoints,23466
+hsb_chip_eco1,exceptions,28
+hsb_chip_eco1,hold_slack_ns,0.049908
+hsb_chip_eco1,max_delays_ns,74.792
+hsb_chip_eco1,period_ns,6.5104
+hsb_chip_eco1,power_mw,187.486
+hsb_chip_eco1,setup_slack_ns,0.203249
+hsb_chip_eco1,synth_cells,72515
+hsb_chip_eco1,timed_endpoints,140420
+hsb_chip_eco1,wire_length_um,6.52759e+06
