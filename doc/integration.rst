@@ -52,6 +52,9 @@ Hand-off views
 build/hsb_chip/handoff and reads each one back. It works from the routed layout
 (7_route) and the GDS of ``make gds`` and rebuilds neither, so a missing input
 or a GDS older than the routed DEF stops it.
+The same views of the ECO 1 layout (release 1.1), with its register map,
+go to build/eco1/hsb_chip/handoff; they come from the ECO stage's routed
+database and GDS (``make eco1``), which ``make handoff`` does not rebuild either.
 
 .. list-table::
    :header-rows: 1

@@ -287,8 +287,9 @@ one character clock, lines of 1,920 pixels in the reset groups, a BIST start at
 given pair positions, a four-state simulation of the lane mode after reset, and
 a build with LANES = 1. The reason given above for the survival of mutant 28
 rests on the release 1.0 behaviour; the mutant check of the ECO's sign-off
-configuration runs on the patched RTL and testbench. In the one ECO sign-off
-run that reached it (runs/eco1.rst), it caught 26 of 30 and 17 of 20, and
+configuration runs on the patched RTL and testbench. In the ECO's whole
+sign-off (runs/eco1.rst, Whole sign-off and own checks), it caught 26 of 30 and
+17 of 20, and
 mutant 26 (lane 1's term_valid in the matrix stage never reset) survived
 beside 18, 24, 28, 93, 95 and 105. A run of the mutant check alone on
 26 December 2026 gave the same counts and survivors, with one mutant and one

@@ -208,14 +208,14 @@ counts it.
      - 0 routed
      - 0
      - 66.2%
-   * - ECO 1 on the release 1.0 database (ECO 1)
+   * - ECO 1 on the release 1.0 database: release 1.1 (ECO 1)
      - patch, incremental route, ECO, GDS
-     - +0.210 after the ECOs
+     - +0.200 after the ECOs; sign-off +0.203
      - 0
-     - +0.160
+     - +0.150
      - not reported by the incremental route
      - 0
-     - not measured
+     - 73.29% routed (release 1.0 73.20%)
 
 Records
 -------
@@ -238,7 +238,8 @@ Records
 * Sign-off, Release 1.0: the Gray-pointer bound, the fixed outline, the record
   of the new placement and the release run.
 * ECO 1 (eco1.rst): the functional patch for CONTROL.single_lane, the
-  approaches that failed and the one that served.
+  approaches that failed and the one that served, its whole sign-off with the
+  own checks on its layout, and the release 1.1 run.
 
 The pictures ``placement.png`` and ``route.png`` were drawn from the placed and
 the routed DEF of the last run by ``make image`` and ``make route``.

@@ -129,8 +129,81 @@ to the end, and once restricted on the last one:
        slack (78 of 78), frozen (7 of 7, with only the 3 removed cells and the
        4 added flip-flops excepted), clocks (23 of 23), routing (6 of 6); SIGNOFF PARTIAL with 9 passed, setup
        +0.203 ns and hold +0.050 ns at the sign-off's corners
-     - a whole run of the configuration (drc, lvs, bench, gatesim, mutants,
-       coverage, rtl, power, ir, record and the rest) is still to come
+     - the whole runs below
+
+Whole sign-off and own checks
+-----------------------------
+
+The ECO stage writes the stitched order of its layout (chains.txt): the
+release's order with the removed register left out and each added flip-flop
+right after the register whose clock leaf it first shared. ``make
+eco1-checks`` runs every own check of the release on the ECO's layout, with
+the ECO's build folder, synthesized netlist, stitched order and patched
+sources (flow/eco1_checks.mk), and ``make signoff`` now signs off both
+configurations and runs the own checks on both layouts.
+
+From a clean checkout of commit "Verification notes: mutant 26 of the ECO's
+RTL ..." (8156b61) with an empty build folder, ``make eco1`` built release 1.0
+and the ECO, GDS included, from 16:47 to 17:13 UTC. ``signoff run
+signoff/hsb_chip_eco1.toml --record`` then ran from 17:24 to 19:01 UTC, and
+``make eco1-checks`` after it, to 19:20 UTC. The checkout guard
+(``scripts/checkout_guard``) found the commit unchanged from the sign-off's
+start to the end of the own checks. Its state file was overwritten once during
+the run by the guard of a second checkout that shared it by a hard link; it
+was written again from the same commit, with the same content, before the
+check read it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - sign-off, ``--record``
+     - SIGNOFF PASS hsb_chip_eco1, 30 passed; rebuilt, levels and faults not
+       applicable, record written (15 figures, committed as "Record: the
+       figures of ECO 1's whole sign-off ...")
+   * - frozen
+     - 7 of 7: ports, pins, pin order, outline, placement and clock trees of the
+       release layout kept, with only the listed cells excepted, and every
+       listed name matched a change
+   * - goals
+     - 7 of 7: cells added 230 (at most 300), cells removed 3 (at most 20),
+       nets rerouted 648 (at most 1,000); cells moved 0
+   * - slack
+     - setup +0.203 ns (func, slow; release +0.210), hold +0.0499 ns (capture,
+       fast; release +0.0517)
+   * - power, ir
+     - 187.5 mW (release 187.4); IR drop 0.894% VDD, 1.013% VSS
+   * - bench, gatesim
+     - 12 runs pass; gatesim 24 of 24, so BIST passes on the ECO's netlist
+   * - coverage, mutants
+     - 99.19% of lines (1,708 of 1,722), 97.33% of branches (619 of 636);
+       26 of 30 and 17 of 20 caught, one of each proved equivalent (survivors
+       in the verification notes, mutant 26 among them)
+   * - drc, lvs
+     - drc 3 of 3 with the extra rules (5,558 s); lvs 27 of 27 (4,227 s)
+   * - budgets (own)
+     - pass: insertion delay 2.611 ns clk_core and 2.809 ns at most in the
+       groups, skew 0.474 and 0.345 ns, chains of 1,733 to 1,738 flip-flops
+       (0.29%), largest group 25.49%, hold buffers 0.969% of cell area (2,038
+       cells), TopMetal2 spacing clean, shift IR drop 0.22% and 0.15%
+   * - scan-sim (own)
+     - 2 passed: the chain map of the ECO's routed database agrees with its
+       stitched order, and shift and load-capture-unload pass through all 8
+       chains
+   * - reset-sim (own)
+     - 2 passed, on the ECO's synthesized and routed netlists
+   * - equiv (own)
+     - exit 0 after 701 s: the ECO's routed netlist equals the patched RTL
+   * - check-eco1 (own)
+     - all checks passed; utilization 73.29% against the routed release
+       layout's 73.20% (+/- 0.5%)
+   * - check-route (own)
+     - 30 passed, 0 failed
+
+``make handoff`` now builds the views of both layouts; the ECO's, with its
+register map, passed their read-back in the CI run of commit "Release 1.0
+record ..." (cf31852).
 
 Before the first run, the own comparison of the routed ECO netlist with the
 patched synthesis (``scripts/eco_diff`` with the ECO's netlist as the old one)
@@ -163,7 +236,6 @@ What failed on the way
 * The added flip-flops first joined the first register's clock leaf and reset
   net, two of which then had 9 and 10 loads (fanout limit 8).
 
-Not done: a whole sign-off of the ECO that passes, ``make signoff`` with both
-configurations, the own checks on the ECO layout (budgets, scan simulation with
-a chain map of the ECO, reset simulation, equivalence with the patched RTL,
-check, check-route), its hand-off views and release 1.1.
+Not done: one ``make signoff`` from a clean checkout that builds both layouts
+and signs off both configurations with their own checks; the runs above signed
+off each configuration from its own clean checkout.
