@@ -205,6 +205,27 @@ check read it.
 register map, passed their read-back in the CI run of commit "Release 1.0
 record ..." (cf31852).
 
+Release 1.1
+-----------
+
+With the ECO's record committed as "Record: the figures of ECO 1's whole
+sign-off ..." (44ec743), ``signoff run signoff/hsb_chip_eco1.toml --release``
+ran from a clean checkout of that commit, from 19:01 to 20:13 UTC. Its build
+folder was the one that ``make eco1`` had built in the checkout of the record
+run (8156b61), taken over by hard links; the commits between the two change
+only runs/signoff.csv and documents. The checkout guard found commit 44ec743
+unchanged throughout.
+
+::
+
+   SIGNOFF PASS hsb_chip_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   release: true; drc 3 of 3 (2,482 s, the extra rules left out for a release
+   of over 10,000 cells), lvs 27 of 27 (4,253 s), record 17 of 17, goals 7 of 7
+   figures: setup_slack_ns=0.203249 hold_slack_ns=0.049908 power_mw=187.49
+            cells_added=230 cells_removed=3 cells_moved=0 nets_rerouted=648
+
+Release 1.1 is therefore the ECO 1 layout of commit 44ec743.
+
 Before the first run, the own comparison of the routed ECO netlist with the
 patched synthesis (``scripts/eco_diff`` with the ECO's netlist as the old one)
 found 0 of 45,400 endpoints different.
