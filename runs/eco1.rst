@@ -257,6 +257,70 @@ What failed on the way
 * The added flip-flops first joined the first register's clock leaf and reset
   net, two of which then had 9 and 10 loads (fanout limit 8).
 
-Not done: one ``make signoff`` from a clean checkout that builds both layouts
-and signs off both configurations with their own checks; the runs above signed
-off each configuration from its own clean checkout.
+One make signoff of both configurations
+---------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once from a clean checkout of
+commit "Release 1.1: signoff --release of ECO 1 ..." (9cf1baa) with an empty
+build folder, from 21:55 UTC on 26 December to 01:20 UTC on 27 December 2026.
+It built release 1.0 from synthesis to the filled GDS (to 22:14 UTC) and ECO 1
+on its routed database (to 22:33 UTC), signed off release 1.0 (to 23:41 UTC)
+and then the ECO (to 00:43 UTC), one after the other, and ran every own check
+on both layouts. The checkout guard found commit 9cf1baa unchanged
+throughout, and the run ended with ``signoff steps failed: 0`` and exit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 1.0 (signoff/hsb_chip.toml)
+     - ECO 1 (signoff/hsb_chip_eco1.toml)
+   * - sign-off, ``--release``
+     - SIGNOFF PASS, 31 passed; record 17 of 17, goals 4 of 4; drc 3 of 3
+       (2,303 s), lvs 27 of 27 (3,981 s); frozen, levels and faults not
+       applicable
+     - SIGNOFF PASS, 31 passed; frozen 7 of 7, goals 7 of 7, record 17 of 17;
+       drc 3 of 3 (2,342 s, the extra rules left out for a release of over
+       10,000 cells), lvs 27 of 27 (3,708 s); rebuilt, levels and faults not
+       applicable
+   * - figures
+     - setup +0.20972 ns, hold +0.051686 ns, 187.4 mW, 1.7133 mm2 of cells
+     - setup +0.20325 ns, hold +0.049908 ns, 187.49 mW, 1.7155 mm2 of
+       cells; 230 cells added, 3 removed, 0 moved or resized, 648 nets rerouted
+   * - gatesim
+     - 24 of 24
+     - 24 of 24: BIST passes on the ECO's final netlist
+   * - budgets (own)
+     - pass
+     - pass (the ECO's hold-buffer set)
+   * - scan-sim (own)
+     - 2 passed, 0 failed
+     - 2 passed, 0 failed, with the chain map of the ECO's layout
+   * - reset-sim (own)
+     - 2 passed, 0 failed
+     - 2 passed, 0 failed
+   * - equiv (own)
+     - exit 0 after 493 s, the routed netlist equal to the RTL
+     - exit 0 after 550 s, the routed netlist equal to the patched RTL
+   * - check (own)
+     - all checks passed: utilization 66.24%, chains of 1,734 to 1,735
+     - check-eco1, all checks passed: utilization 73.29% against the routed
+       release layout's 73.20%, chains of 1,733 to 1,738 (0.29%)
+   * - check-route (own)
+     - 30 passed, 0 failed
+     - 30 passed, 0 failed
+
+Every figure of both reports equals that of the record and release runs
+above: the clean checkout rebuilt the same two layouts. The equivalence checks
+ran faster than in the record runs (493 s and 550 s against 715 s and 701 s),
+as nothing else ran beside them. Lines from the run's output::
+
+   SIGNOFF PASS hsb_chip: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS hsb_chip_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   own checks failed on ECO 1: 0
+   checkout_guard: pass, commit 9cf1baa8c1ca3965dbeca4533ea9bba96b4c9d40 throughout
+   signoff steps failed: 0
+
+Not run in it: ``make handoff`` (the views of both layouts are built and read
+back by the CI run, not by the sign-off), and the unit testbenches, which
+``make ci`` runs.

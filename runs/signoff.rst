@@ -1,6 +1,17 @@
 Sign-off
 ========
 
+Release 1.0 and ECO 1 in one make signoff, 27 December 2026
+------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+9cf1baa with an empty build folder (26 December 21:55 to 27 December 01:20
+UTC) rebuilt the release 1.0 layout with every figure below unchanged
+(SIGNOFF PASS hsb_chip, 31 passed, record 17 of 17), signed off ECO 1 on it
+(SIGNOFF PASS hsb_chip_eco1, 31 passed) and passed every own check on both
+layouts; the record of the run is in runs/eco1.rst (One make signoff of both
+configurations).
+
 Release 1.0 with every own check, 26 December 2026
 --------------------------------------------------
 
