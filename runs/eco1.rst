@@ -324,3 +324,146 @@ as nothing else ran beside them. Lines from the run's output::
 Not run in it: ``make handoff`` (the views of both layouts are built and read
 back by the CI run, not by the sign-off), and the unit testbenches, which
 ``make ci`` runs.
+
+Repair cells of the rounds
+--------------------------
+
+Of the 230 cells that ECO 1 adds, 15 are the patch and 7 are the design-rule
+buffers of the functional round, all within 123 um of a patched cell. The
+other 208 were traced to their endpoints through the combinational cells of
+the ECO's routed DEF. The slack of each endpoint was then taken with OpenROAD
+on the routed release 1.0 database, on the databases between the ECO's rounds
+and on the ECO's routed database, each read with its own slow and fast SPEF
+from the flow's extraction and with the functional or capture constraints.
+The build was that of the ``make signoff`` run of commit 9cf1baa above. At
+these endpoints the flow's SPEF gives the slack of the sign-off's own
+reports to within 0.0001 ns, so a difference in parasitics does not explain
+them. The one exception is three SPI request registers, whose setup the
+sign-off reports against their path delay limit.
+
+Neither round found an endpoint under its hold margin, yet both added hold
+buffers::
+
+   7_eco_capture.log  [INFO RSZ-0033] No hold violations found.
+                      [INFO RSZ-0032] Inserted 6 hold buffers.
+   7_eco_func.log     [INFO RSZ-0033] No hold violations found.
+                      [INFO RSZ-0032] Inserted 119 hold buffers.
+
+The router's hold repair also pads endpoints that meet the margin only
+narrowly, unless the margin is below zero. Its logs count 20 such endpoints in
+the capture round and 176 in the functional round. On release 1.0 the 127
+endpoints of the 125 buffers had hold slack of +0.149 to +0.164 ns in capture
+mode, against a margin of 0.05 ns, and +0.158 to +0.230 ns in functional mode,
+against 0.15 ns. The patch and its route changed these by 0.003 ns at most.
+The buffers stand 21 to 1,018 um from the nearest patched cell (median 266
+um), and only one of them is on the fan-in of an endpoint that the patch
+changed. The same repair was run again on the unchanged routed release 1.0
+database, with every cell locked as in the ECO's rounds. It added 6 hold
+buffers in capture mode and 124 in functional mode, at 4 of the 6 endpoints
+and 118 of the 121 above. Release 1.0's own capture round had already padded
+82 endpoints with 49 buffers, so each further run of a round pads the next
+set.
+
+The functional round's setup repair found one endpoint under its 0.15 ns
+margin (``RSZ-0094 Found 1 endpoints with setup violations``). This was the D
+input of lane 0's new frame_single flip-flop, at -0.878 ns by OpenROAD on the
+patched database and -0.741 ns in the repair's own table after the
+design-rule buffers. Of the 83 buffers it then added, 51 sit on the fan-in of
+the five changed endpoints or behind such a buffer, 1 to 387 um from the
+patch. Most of them drive lane 0's frame copy registers (frame_chroma,
+frame_matrix, frame_offset) from nets that the new flip-flop's input logic
+shares. They are the repair that the patch needs. The other 32 stand 78 to 921 um away (median 866 um). Of these, 20 are
+on the packetizer's crc and data_term paths, 6 on line-buffer SRAM read and
+BIST checker paths and 6 on lane 0 frame registers outside that fan-in. Their
+92 endpoints had at least +0.217 ns of setup slack on release 1.0 and at the
+start of the round, above the margin. The router's setup repair aims somewhat
+past the margin that it is given, and takes such near paths once a failing
+endpoint has started it. On release 1.0, where no endpoint fails, the same
+round reports ``RSZ-0098 No setup violations found`` and adds nothing. The
+buffers lowered the packetizer's data_term[11] from +0.217 ns to +0.203 ns,
+and that endpoint now sets the ECO's setup slack at the sign-off (release
+1.0, +0.210 ns at an SRAM read register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - endpoints
+     - slack before the rounds (ns)
+     - margin (ns)
+     - slack on ECO 1 (ns)
+     - from the patch (um)
+     - same round on release 1.0
+   * - hold, capture round
+     - 6
+     - 6
+     - +0.149 to +0.164
+     - 0.05
+     - +0.200 to +0.234
+     - 91 to 497
+     - 6 buffers, 4 at the same endpoints
+   * - hold, functional round
+     - 119
+     - 121
+     - +0.158 to +0.230
+     - 0.15
+     - +0.207 to +0.300
+     - 21 to 1,018
+     - 124 buffers, 118 at the same endpoints
+   * - setup, fan-in of the changed endpoints
+     - 51
+     - 267
+     - -0.878 at the new frame_single D
+     - 0.15
+     - +1.194 at least
+     - 1 to 387
+     - none
+   * - setup, elsewhere
+     - 32
+     - 92
+     - +0.217 at least
+     - 0.15
+     - +0.203 at least
+     - 78 to 921
+     - none
+
+The 208 cells therefore do not come from the patch's parasitics. They come
+from the rounds' margins, which lie above the sign-off's bar of 0 ns, and from
+the router's padding of narrow hold endpoints. Of the 208, 157 (all 125 hold
+buffers and 32 setup buffers) mend no endpoint that the patch changed, and
+every one of their endpoints met both the sign-off's bar and the round's own
+margin on release 1.0. The hold buffers are what the rounds add to any routed
+database, release 1.0 included.
+
+A repair alone was also run on the patched database, in a capture session
+and a functional session that each read that database, with every cell locked
+and with no legalization, route or extraction after it. The hold margin of
+-0.001 ns stands for the sign-off's 0 ns, because only a margin below zero
+turns the padding off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margins
+     - hold buffers
+     - setup buffers
+     - design-rule buffers
+   * - the rounds' (setup 0.15 ns, hold 0.05 and 0.15 ns)
+     - 6 and 119
+     - 159, of which 54 have their input on the changed endpoints' fan-in
+     - 7
+   * - the sign-off's (setup 0 ns, hold -0.001 ns)
+     - 0
+     - 57, of which 56 have their input on that fan-in
+     - 7
+
+The re-run with the rounds' margins added 159 setup buffers, not 83. It started
+from the patched database rather than from the capture round's output, and the
+setup repair does not repeat its choices from a different start. The re-runs
+are therefore counts of the repair alone, and no layout from them was routed
+or signed off. The width of the router's hold padding band and how far its
+setup repair aims past the margin were not measured. The figures above only
+bound them (padded endpoints lay up to 0.11 ns above the capture margin). The
+need for the 7 design-rule buffers was not examined beyond their place. The
+scripts of this analysis are not part of the flow.
