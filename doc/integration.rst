@@ -389,6 +389,125 @@ of the RTL. After the run every line slot is empty, the audio stays muted until
 its buffer has refilled to half, and traffic resumes with the first line of the
 next frame.
 
+Spare cells
+-----------
+
+From ECO 2 on, the layout holds groups of spare cells for later metal-only
+changes, and decap cells in the free sites that the groups leave. The groups
+are spread over the core so that every standard cell has one within reach. The
+mix of cells in a group and the pattern of the groups are given in
+Stanstead-HSB floorplan, section Spare cells and decoupling.
+
+Every input of a spare cell is tied to the output of a tie cell (sg13g2_tielo)
+of its group, and every output is left open. The spare flip-flops are
+sg13g2_dfrbp_1 without scan, with D, CLK and RESET_B tied low, so they are
+held in reset and belong to no scan chain. The spare and tie cells are
+dont_touch, so that the repair and legalization steps leave them alone. The
+decap cells have supply pins only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - name
+     - example
+   * - spare cell (KIND is the cell name without sg13g2\_ and the drive)
+     - spare_gNNN_KIND_K
+     - spare_g012_nand2_0, spare_g012_dfrbp_0
+   * - tie cell
+     - spare_gNNN_tielo_K
+     - spare_g012_tielo_0
+   * - tie net
+     - spare_gNNN_tie_K
+     - spare_g012_tie_0
+   * - decap cell
+     - DECAP_N
+     - DECAP_17
+
+Spare-cell map
+~~~~~~~~~~~~~~
+
+``make spare-map`` writes the spare-cell map of a routed layout into its
+handoff folder (build/eco2/hsb_chip/handoff for ECO 2), as spare_map.csv with
+a summary in spare_map.rst. scripts/spare_map reads the routed DEF, the LEF
+and the standard-cell Liberty, and both files name it and the DEF on their
+first line. The map has one row for every spare and tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - instance, cell, group
+     - name, kit cell and group (g000, g001, ...)
+   * - x_um, y_um, orientation
+     - lower-left corner of the placed cell and its DEF orientation
+   * - tie_nets
+     - the tie nets on the inputs of a spare, or the output net of a tie cell
+   * - CLOCK_leaf, CLOCK_leaf_driver, CLOCK_leaf_distance_um, CLOCK_leaf_loads
+     - for a spare flip-flop and each of clk_core, clk_char and clk_spi: the
+       clock leaf offered, its driver, the Manhattan distance from the
+       flip-flop's centre to the driver's centre, and the leaf's present loads
+   * - CLOCK_reset, CLOCK_reset_driver, CLOCK_reset_distance_um
+     - the reset net offered in the same clock domain, its driver and the
+       distance measured in the same way
+
+A clock leaf is a net that drives flip-flop clock pins. Its clock is found by
+tracing the net back through buffers, inverters, clock gates and the subtree
+muxes to a root: the clk_core pad, the RX PHY's char_clk pin or the spi_sclk
+pad. A leaf reached through an odd number of inverters (the falling-edge
+registers at the pins of the line and audio SRAMs) or through a clock gate is
+not offered, because a spare on it would clock on the falling edge or only
+while the gate is open. A reset net of a clock drives RESET_B of flip-flops of
+that clock alone and is not driven by a tie cell. Of the leaves and reset nets
+with fewer than 8 loads, the Liberty's fanout limit, the map offers the one
+whose driver lies nearest. The clk_char and clk_spi trees reach only their own
+units, so their nearest leaf can lie more than a millimetre from a spare
+flip-flop. Such a connection must be timed before it is taken.
+
+The map is refused (exit code 1, no files written) for a layout without spare
+cells, and for a spare input that no tie cell of its group drives, a connected
+spare output, a spare flip-flop input tied other than low, a tie net that
+reaches a design pin, or a spare flip-flop without a leaf or reset net of each
+clock. ``make spare-map-cases`` runs it on a copy of the routed DEF with one
+spare input taken off its tie net and passes only if the map refuses it. The
+map describes unused spares, so it refuses a layout in which a change has put
+spares to use, since their outputs are then connected.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change on the ECO 2 layout may change only the metal and via
+layers, Metal1 to Metal5, TopMetal1 and TopMetal2 with Via1 to Via4, TopVia1 and
+TopVia2. The base layers of the kit (Activ, GatPoly, nSD, pSD, Cont and the
+wells) stay as they are, so only the metal and via masks are made again. The
+change uses the spares as follows:
+
+1. It takes spare cells from the map near the logic to be changed. It must
+   clear dont_touch on each cell and tie net that it uses, because the database
+   refuses to connect the pins of a dont_touch cell.
+2. It cuts each used input from its tie net and joins the spare's pins to the
+   design's nets. Inputs that are not used stay tied, and a tie net keeps its
+   tie cell.
+3. A spare flip-flop that becomes a register is joined to the clock leaf and
+   the reset net that its row of the map offers for the register's clock
+   domain. Its D input then takes the new logic.
+
+The sign-off configuration of such a change holds the base layers with its
+[frozen] table. The start is the ECO 2 routed DEF, and the table keeps its
+ports, pin shapes, pin order and outline, keeps every cell of it in place
+(placement), and keeps the base layers, for which every cell of the start, fill
+cells too, must stand with the same master at the same place. The layers entry
+lists the layers on which wires, vias and fill may differ from the start, and
+no other layer may. The netlist, logic and clock tree are not kept, since the
+change rewires nets and can add a sink to a clock leaf. For example::
+
+   [frozen]
+   start = "build/eco2/hsb_chip/7_route.def"
+   keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement"]
+   layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4",
+       "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
 Known limitations
 -----------------
 
