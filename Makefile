@@ -99,6 +99,7 @@ guard-cases:
 include tools/scan.mk
 include tools/equiv.mk
 include tools/eco1.mk
+include flow/eco2.mk tools/eco2.mk
 
 # landing checks
 ci:
@@ -106,8 +107,9 @@ ci:
 include flow/finish.mk
 include flow/budgets.mk
 include flow/check_route.mk
-include flow/signoff.mk flow/eco1_checks.mk
+include flow/signoff.mk flow/eco1_checks.mk flow/eco2_checks.mk
 include flow/handoff.mk tools/handoff.mk
+include flow/decap.mk flow/spares.mk flow/power.mk
 
 # the pad table of the integration notes, from the routed layout; the
 # committed copy is held to it by the sign-off

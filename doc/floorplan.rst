@@ -742,3 +742,162 @@ Not checked, or open:
 * The density figures are the flow's estimate; the sign-off's drc of the final
   GDS, which runs the kit's density deck, is recorded in the sign-off record.
 * Each new routed DEF needs a new ``make gds``.
+
+Spare cells and decoupling
+--------------------------
+
+Release 1.2 (ECO 2) adds spare cells and decoupling capacitance to the routed
+release 1.1 layout, so that a late logic fix can be made by a metal-only change
+and the core supply has charge close to the switching cells. Every cell of
+release 1.1 stays where it is; the ECO 2 stage (``make eco2``,
+flow/eco2_spares.tcl) locks them all, takes the fill out, places the spare
+groups and the decap cells in free sites, routes the tie nets and mends the
+wires that the new cells disturb, and then fills the rest.
+
+Spare mix
+~~~~~~~~~
+
+A late fix in this design is most often a changed decode or enable term, a
+select between two values, an inverted or rebuffered signal, or a flip-flop
+that holds a value one cycle longer. The mix of each group covers those cases
+with the smallest cells that make them.
+
+.. list-table:: cells of one spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+     - used for
+   * - sg13g2_nand2_1
+     - 2
+     - 7.26 each
+     - decode and enable terms; with a third gate, a multiplexer
+   * - sg13g2_nor2_1
+     - 2
+     - 7.26 each
+     - decode terms of active-low signals, clears
+   * - sg13g2_mux2_1
+     - 1
+     - 18.14
+     - a select between two values
+   * - sg13g2_inv_1
+     - 1
+     - 5.44
+     - a polarity change
+   * - sg13g2_buf_2
+     - 1
+     - 9.07
+     - a repeater or a delay on a hold path
+   * - sg13g2_dfrbp_1
+     - 1
+     - 52.62
+     - a register with asynchronous reset, on any of clk_core, clk_char or
+       clk_spi
+   * - sg13g2_tielo
+     - 2
+     - 7.26 each
+     - tie cells for the group's 16 inputs, at most 8 loads each
+
+A group holds 10 cells and 128.8 um2. The flip-flops are the kit's plain
+register with reset, not the scan flip-flop: a spare register joins no scan
+chain, so the chains and the chain map of release 1.1 stay as they are.
+
+Every spare input is tied low through a tie cell of its group and every output
+is left open. A spare flip-flop thus has its data, clock and reset low, so it
+is held in reset with Q low and its clock pin does not toggle. The names say
+the group and the kind: spare_gNNN_KIND_K for a spare, spare_gNNN_tielo_K for a
+tie cell and spare_gNNN_tie_K for its net. Spares, tie cells and tie nets carry
+the dont_touch attribute in the database, so no later repair removes, resizes
+or reconnects them.
+
+Pattern and reach
+~~~~~~~~~~~~~~~~~
+
+No standard cell may stand more than 200 um (Manhattan) from a spare group. The
+groups are laid on a diagonal lattice: the points of a square grid of 190 um
+pitch whose row and column indices add up to an even number. Every point of
+the plane lies within 190 um of such a point, and each group covers twice the
+area that a plain square grid of the same pitch gives. Each lattice point is
+moved to the nearest free run of at least 8 sites; a point that lands within
+one pitch of a group already placed is dropped, which happens where points fall
+on the SRAM rows. Where a cell is still farther than 195 um from every group, a
+group is added at that cell. The lattice origin, 180 um right of and 30 um
+above the core's lower left corner, was taken from counts of this kind over
+origins on a 30 um grid; ``scripts/spare_lattice`` repeats the count on a
+routed DEF.
+
+Each group's cells take the free sites nearest its point, widest first. The
+dense bands between the SRAM rows (85% to 87% utilization) seldom have a free
+run of 29 sites beside the gates, so a group's flip-flop stands at the nearest
+run that fits it. The reach is therefore measured to the nearest edge of the
+box around a group's gates and tie cells, and the flip-flop's distance from
+that box is given apart.
+
+.. list-table:: spare groups of release 1.2 (``make eco2`` of 27 December 2026, reports/eco2_spares.txt)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - groups
+     - 72, of which 47 on the lattice and 25 added for reach
+   * - spare and tie cells
+     - 720 (576 spares, 144 tie cells), 9,275 um2
+   * - utilization, core less SRAMs
+     - 73.69% against 73.29% for release 1.1 (floorplan check: within 0.5
+       points)
+   * - farthest standard cell from a group
+     - 175.4 um (limit 200 um)
+   * - largest group, half perimeter of its gates' box
+     - 98.3 um
+   * - farthest flip-flop from its group's gates
+     - 184.4 um
+
+The spare-cell map, a hand-off view, lists every spare with its place and,
+for each flip-flop, the nearest clock leaf of each functional clock and the
+nearest reset net (integration notes, Spare cells).
+
+Decoupling
+~~~~~~~~~~
+
+After the spares, the kit's decap cells take every free run of sites that they
+fit, sg13g2_decap_8 (7 sites) first and sg13g2_decap_4 (4 sites) in what is
+left; fill cells take the rest. A decap cell is a pair of transistors whose
+gates are tied across VDD and VSS, with Metal1 on most of its area, so it is
+placed before the fill and the routed wires beside it are mended (see below).
+The capacitance per cell is an estimate from the kit's device models
+(``scripts/decap_capacitance``, an AC analysis of the cell's netlist in
+ngspice); it leaves out the cell's wiring and well junctions.
+
+.. list-table:: decoupling of release 1.2
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sg13g2_decap_8
+     - 12,899 cells, 35.5 fF each (typical; 33.8 fF slow, 36.9 fF fast)
+   * - sg13g2_decap_4
+     - 6,996 cells, 17.9 fF each (typical; 17.1 fF slow, 18.6 fF fast)
+   * - decap area
+     - 214,602 um2, 9.2% of the core less SRAMs
+   * - capacitance, estimated
+     - 0.583 nF at the typical corner: 0.166 nF per mm2 of core, 0.249 nF
+       per mm2 of core less SRAMs
+   * - free sites left to fill
+     - 11,643 runs of 1 to 3 sites (20,976 sites) too narrow for a decap
+       cell, and 12,512 sites left over at the ends of wider runs
+
+The gaps too narrow for a decap cell are the one- to three-site gaps that the
+detailed placer leaves between cells all over the bands; no wider run is left
+empty.
+
+Routing after the new cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare and decap cells stand where release 1.1 had only fill, whose Metal1
+is the two rails. Routed Metal1 that crossed those sites now meets the new
+cells' Metal1 (M1.b spacing and shorts), so the stage routes the tie nets and
+then runs an incremental detailed route that mends every marker, with the
+release's cells and the new ones fixed; the route must end with none. ECO 2
+runs no timing repair: it changes no logic, and the own checks and the
+sign-off hold its timing to that of release 1.1.

@@ -47,8 +47,3 @@ check-eco1-cases:
 # the hand-off views of the ECO's layout, with its register map
 handoff-eco1:
 	$(MAKE) --no-print-directory handoff $(ECO1_OWN) HANDOFF_REGISTERS=$(ECO1_SRC)/doc/registers.csv
-
-# make handoff gives the views of both layouts
-ifeq ($(BUILD_DIR),$(RELEASE_DIR))
-handoff: handoff-eco1
-endif

@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-cases handoff-chain-map handoff-registers
+.PHONY: handoff handoff-views handoff-release handoff-cases handoff-chain-map handoff-registers
 
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
@@ -83,7 +83,16 @@ check_handoff = scripts/check_handoff --dir $(1) --work $(2) --def $(BUILD_DIR)/
     $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) "$(HANDOFF_LIBS_$(corner))") \
     --modes $(HANDOFF_MODES) > $(3)
 
-handoff: $(HANDOFF_VIEWS)
+# make handoff gives the newest release's views (ECO 2's); make
+# handoff-release and make handoff-eco1 give the earlier ones
+ifeq ($(BUILD_DIR),build/$(DESIGN))
+handoff: handoff-eco2
+handoff-release: handoff-views
+else
+handoff: handoff-views
+endif
+
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_EXTRA_VIEWS)
 	@$(call write_manifest,$(HANDOFF))
 	@$(call check_handoff,$(HANDOFF),$(HANDOFF_WORK),$(REPORT_DIR)/handoff_check.txt); status=$$?; \
 	cat $(REPORT_DIR)/handoff_check.txt; exit $$status
