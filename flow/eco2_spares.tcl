@@ -388,6 +388,7 @@ foreach row $rows runs $free {
     }
 }
 check_placement -verbose
+write_stage eco2_place
 set decap_area [expr {$decap_area / $dbu / $dbu}]
 puts [format "eco2: %d decap cells, %.0f um2; %d runs of %d sites too narrow for a decap cell, %d sites left in wider runs" \
     $decap_count $decap_area $narrow_runs $narrow_sites $left_sites]
