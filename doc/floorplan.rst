@@ -860,44 +860,52 @@ nearest reset net (integration notes, Spare cells).
 Decoupling
 ~~~~~~~~~~
 
-After the spares, the kit's decap cells take every free run of sites that they
+After the spares, the kit's decap cells take the free runs of sites that they
 fit, sg13g2_decap_8 (7 sites) first and sg13g2_decap_4 (4 sites) in what is
 left; fill cells take the rest. A decap cell is a pair of transistors whose
-gates are tied across VDD and VSS, with Metal1 on most of its area, so it is
-placed before the fill and the routed wires beside it are mended (see below).
-The capacitance per cell is an estimate from the kit's device models
-(``scripts/decap_capacitance``, an AC analysis of the cell's netlist in
-ngspice); it leaves out the cell's wiring and well junctions.
+gates are tied across VDD and VSS, with its supply Metal1 over most of its
+area. Routed Metal1 of release 1.1 crosses many free sites (pin access and
+short jogs), and a decap cell there would force the wire off Metal1. The
+stretches of each row within 0.4 um of a routed Metal1 shape or a Via1
+enclosure (``scripts/metal1_blockage``, from the release 1.1 DEF) therefore
+take no decap cell. The capacitance per cell is an estimate from the kit's
+device models (``scripts/decap_capacitance``, an AC analysis of the cell's
+netlist in ngspice); it leaves out the cell's wiring and well junctions.
 
-.. list-table:: decoupling of release 1.2
+.. list-table:: decoupling of release 1.2 (``make eco2`` of 27 December 2026, 05:00 UTC)
    :header-rows: 1
 
    * - figure
      - value
    * - sg13g2_decap_8
-     - 12,899 cells, 35.5 fF each (typical; 33.8 fF slow, 36.9 fF fast)
+     - 6,401 cells, 35.5 fF each (typical; 33.8 fF slow, 36.9 fF fast)
    * - sg13g2_decap_4
-     - 6,996 cells, 17.9 fF each (typical; 17.1 fF slow, 18.6 fF fast)
+     - 3,481 cells, 17.9 fF each (typical; 17.1 fF slow, 18.6 fF fast)
    * - decap area
-     - 214,602 um2, 9.2% of the core less SRAMs
+     - 106,562 um2, 4.6% of the core less SRAMs
    * - capacitance, estimated
-     - 0.583 nF at the typical corner: 0.166 nF per mm2 of core, 0.249 nF
-       per mm2 of core less SRAMs
+     - 0.289 nF at the typical corner (0.276 nF slow, 0.301 nF fast): 0.083
+       nF per mm2 of core, 0.124 nF per mm2 of core less SRAMs
    * - free sites left to fill
-     - 11,643 runs of 1 to 3 sites (20,976 sites) too narrow for a decap
-       cell, and 12,512 sites left over at the ends of wider runs
+     - 20,976 sites in 11,643 runs of 1 to 3 sites, too narrow for a decap
+       cell; 60,037 sites under or beside routed Metal1; 12,021 sites at the
+       ends of runs, fewer than a decap cell needs
 
-The gaps too narrow for a decap cell are the one- to three-site gaps that the
-detailed placer leaves between cells all over the bands; no wider run is left
-empty.
+The narrow runs are the one- to three-site gaps that the detailed placer
+leaves between cells all over the bands. Placing decap cells under routed
+Metal1 as well would double the capacitance (19,895 cells, 0.583 nF in the
+first run of the stage), but the route then moved about 26 mm of wire from
+Metal1 to the layers above, and the Via1 and Via2 landings that it added left
+too little room for Metal2 fill: two 800 um windows over the SRAM columns fell
+to 24.9% Metal2 against the 25% of M2Fil.h (runs/eco2.rst).
 
 Routing after the new cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spare and decap cells stand where release 1.1 had only fill, whose Metal1
-is the two rails. Routed Metal1 that crossed those sites now meets the new
-cells' Metal1 (M1.b spacing and shorts), so the stage routes the tie nets and
-then runs an incremental detailed route that mends every marker, with the
-release's cells and the new ones fixed; the route must end with none. ECO 2
-runs no timing repair: it changes no logic, and the own checks and the
-sign-off hold its timing to that of release 1.1.
+is the two rails. Routed Metal1 that still meets the new cells' Metal1 (M1.b
+spacing and shorts, mostly at the spare groups) is mended after the tie nets
+are routed: an incremental detailed route runs with the release's cells and
+the new ones fixed, and must end with no marker. ECO 2 runs no timing repair:
+it changes no logic, and the own checks and the sign-off hold its timing to
+that of release 1.1.

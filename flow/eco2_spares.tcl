@@ -350,7 +350,10 @@ puts [format "eco2: farthest standard cell %.1f um from a group (limit %.1f); ga
 if {$worst > $reach} { error "eco2: a standard cell is beyond the reach of every spare group" }
 
 # Decap cells take every free run that they fit, the widest first, before the
-# fill. A run narrower than the smallest decap is left to fill.
+# fill. A decap cell's Metal1 covers most of its sites, so the stretches that
+# routed Metal1 of release 1.1 crosses (scripts/metal1_blockage) are left to
+# fill, and the route has little to mend. A run narrower than the smallest
+# decap is left to fill too.
 set decaps {}
 foreach cell $::env(DECAP_CELLS) {
     set master [$db findMaster $cell]
@@ -359,11 +362,37 @@ foreach cell $::env(DECAP_CELLS) {
 }
 set decaps [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} $decaps]
 set smallest [[lindex $decaps end] getWidth]
+
+set metal1 {}
+set blockage [open $::env(ECO2_METAL1_BLOCKAGE)]
+while {[gets $blockage line] >= 0} {
+    if {[string match #* $line]} continue
+    dict set metal1 [lindex $line 0] [lrange $line 1 end]
+}
+close $blockage
+if {![dict size $metal1]} { error "eco2: no rows in $::env(ECO2_METAL1_BLOCKAGE)" }
+
+# the pieces of a run between the Metal1 stretches of its row, on the site grid
+proc pieces {x0 y first last} {
+    set result {}
+    set at $first
+    if {[dict exists $::metal1 $y]} {
+        foreach {start end} [dict get $::metal1 $y] {
+            if {$end <= $at || $start >= $last} continue
+            if {$start > $at} { lappend result $at [expr {$x0 + (($start - $x0) / $::site_width) * $::site_width}] }
+            set at [expr {max($at, $x0 + (($end - $x0 + $::site_width - 1) / $::site_width) * $::site_width)}]
+        }
+    }
+    if {$last > $at} { lappend result $at $last }
+    return $result
+}
+
 set decap_count 0
 set decap_area 0
 set narrow_sites 0
 set narrow_runs 0
 set left_sites 0
+set metal1_sites 0
 foreach row $rows runs $free {
     lassign $row x0 y0 x1 orient
     foreach run $runs {
@@ -373,25 +402,31 @@ foreach row $rows runs $free {
             incr narrow_sites [expr {($last - $first) / $site_width}]
             continue
         }
-        set at $first
-        foreach master $decaps {
-            while {$at + [$master getWidth] <= $last} {
-                set inst [odb::dbInst_create $block $master DECAP_[incr decap_count]]
-                $inst setOrient $orient
-                $inst setLocation $at $y0
-                $inst setPlacementStatus LOCKED
-                incr at [$master getWidth]
-                set decap_area [expr {$decap_area + [$master getWidth] * double($row_height)}]
+        set placed_sites 0
+        foreach {start end} [pieces $x0 $y0 $first $last] {
+            if {$end <= $start} continue
+            set at $start
+            foreach master $decaps {
+                while {$at + [$master getWidth] <= $end} {
+                    set inst [odb::dbInst_create $block $master DECAP_[incr decap_count]]
+                    $inst setOrient $orient
+                    $inst setLocation $at $y0
+                    $inst setPlacementStatus LOCKED
+                    incr at [$master getWidth]
+                    set decap_area [expr {$decap_area + [$master getWidth] * double($row_height)}]
+                }
             }
+            incr left_sites [expr {($end - $at) / $site_width}]
+            incr placed_sites [expr {($end - $start) / $site_width}]
         }
-        incr left_sites [expr {($last - $at) / $site_width}]
+        incr metal1_sites [expr {($last - $first) / $site_width - $placed_sites}]
     }
 }
 check_placement -verbose
 write_stage eco2_place
 set decap_area [expr {$decap_area / $dbu / $dbu}]
-puts [format "eco2: %d decap cells, %.0f um2; %d runs of %d sites too narrow for a decap cell, %d sites left in wider runs" \
-    $decap_count $decap_area $narrow_runs $narrow_sites $left_sites]
+puts [format "eco2: %d decap cells, %.0f um2; %d runs of %d sites too narrow for a decap cell, %d sites under routed Metal1, %d sites left beside decap cells" \
+    $decap_count $decap_area $narrow_runs $narrow_sites $metal1_sites $left_sites]
 
 # the tie nets and the wires that the new cells disturb, routed again
 connect_supplies
@@ -430,7 +465,8 @@ puts $out "decap cells $decap_count"
 puts $out [format "decap area um2 %.1f" $decap_area]
 puts $out "narrow runs $narrow_runs"
 puts $out "narrow sites $narrow_sites"
-puts $out "sites left in wider runs $left_sites"
+puts $out "sites under routed metal1 $metal1_sites"
+puts $out "sites left beside decap cells $left_sites"
 close $out
 
 write_stage $::env(ECO_OUT)

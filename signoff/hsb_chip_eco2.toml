@@ -183,7 +183,7 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 start = "build/eco1/hsb_chip/7_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_*"]
-reason = "logic: the spare groups and their tie cells are new cells with tied inputs and open outputs, which the release 1.1 netlist does not have and which drive nothing"
+reason = "logic: the spare groups and their tie cells are new cells with tied inputs and open outputs, which the release 1.1 netlist does not have and which drive nothing; clock_tree: each group's spare flip-flop is a new register whose clock pin is tied low, on no clock tree"
 
 # the ECO's own targets, from its estimate (runs/eco2.rst, Estimate): at most
 # 80 groups of 8 spare and 2 tie cells, no cell of release 1.1 moved, removed
