@@ -25,9 +25,9 @@ $(ECO2_BUILD)/7_route.odb: $(ECO2_STAMP)/7_route
 	@mkdir -p $(ECO2_BUILD)/reports $(ECO2_BUILD)/logs
 	cp $(ECO1_BUILD)/chains.txt $(ECO2_BUILD)/chains.txt
 	$(ECO2_ENV) ECO_START=$(ECO2_START) ECO_HOOK=tools/eco2_router.tcl ECO_OUT=7_route ECO2_METAL1_BLOCKAGE=$(ECO2_DIR)/metal1_blockage.txt \
-	    $(PNR) flow/eco2_spares.tcl > $(ECO2_BUILD)/logs/eco2_spares.log 2>&1 \
-	    || { tail -30 $(ECO2_BUILD)/logs/eco2_spares.log; exit 1; }
-	grep '^eco2:' $(ECO2_BUILD)/logs/eco2_spares.log
+	    $(PNR) flow/eco2_spares.tcl > $(ECO2_BUILD)/logs/7_route.log 2>&1 \
+	    || { tail -30 $(ECO2_BUILD)/logs/7_route.log; exit 1; }
+	grep '^eco2:' $(ECO2_BUILD)/logs/7_route.log
 	$(call eco2_extract,7_route)
 	$(ECO2_ENV) $(PNR) flow/route_report.tcl > $(ECO2_BUILD)/logs/7_route_report.log 2>&1 \
 	    || { tail -30 $(ECO2_BUILD)/logs/7_route_report.log; exit 1; }
