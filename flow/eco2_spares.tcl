@@ -434,7 +434,7 @@ if {$router_hook ne ""} {
     eco_route
 } else {
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco2_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+    detailed_route -output_drc $reports/eco_rules_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
         -bottom_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 0] -top_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 1]
 }
 filler_placement $::env(FILL_CELLS)
@@ -470,3 +470,7 @@ puts $out "sites left beside decap cells $left_sites"
 close $out
 
 write_stage $::env(ECO_OUT)
+
+check_antennas -report_file $reports/eco2_antennas.txt
+extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+write_spef $build/$::env(ECO_OUT).spef

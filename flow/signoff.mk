@@ -1,14 +1,18 @@
 .PHONY: signoff own-checks
 
-SIGNOFF_DIR = build/signoff
+SIGNOFF_DIR ?= build/signoff
 # --record writes the run's figures to runs/signoff.csv, which later runs are
 # held to
 SIGNOFF_FLAGS ?=
 
 # Configurations in a wave run side by side, and the waves one after another.
-# The grouping follows the peak memory of each sign-off check on this
-# machine's 48 GB (runs/signoff.rst, Run time).
+# A whole sign-off of this chip holds 31 GB at its peak, so two do not
+# fit the machine's 48 GB (runs/signoff.rst, Run time).
 SIGNOFF_WAVES ?= hsb_chip hsb_chip_eco1 hsb_chip_eco2
+SIGNOFF_BUILD_hsb_chip_eco1 = eco1
+SIGNOFF_BUILD_hsb_chip_eco2 = eco2
+SIGNOFF_CONFIGS = $(subst $(comma), ,$(SIGNOFF_WAVES))
+comma = ,
 
 OWN_CHECKS = "budgets BUDGET_STAGE=7_route" "scan-sim" "reset-sim" "equiv EQUIV_STAGE=7_route" "check" "check-route" \
     "eco1-checks" "eco2-checks"
@@ -24,34 +28,56 @@ own-checks:
 	echo "own checks failed: $$failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off of release 1.0, ECO 1 and ECO 2, with the own checks
-# beside it. Each sign-off runs under scripts/memory_watch, which records the
-# peak memory of every check. Every step runs, and the target fails if any
-# failed. A run is one commit's: the target also fails if the checkout moves
-# while it runs.
-signoff: route gds $(BUILD_DIR)/pad_table.rst eco1 eco2
+# The whole sign-off of release 1.0, ECO 1 and ECO 2. The ECOs are built while
+# the first wave is signed off, and the own checks run beside the later waves.
+# Each sign-off is watched by scripts/memory_watch, which records the peak
+# memory of every check from outside the run. Every step runs, and the target
+# fails if any failed. A run is one commit's: the target also fails if the
+# checkout moves while it runs.
+signoff: route gds $(BUILD_DIR)/pad_table.rst
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
 	scripts/checkout_guard start $(BUILD_DIR)/signoff_checkout.txt || failed=$$((failed + 1)); \
-	( $(MAKE) --no-print-directory own-checks > $(SIGNOFF_DIR)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_DIR)/own_checks.status ) & \
-	own=$$!; \
-	for wave in $(SIGNOFF_WAVES); do \
-	    jobs=""; \
-	    for name in $$(echo $$wave | tr , ' '); do \
+	launch() { \
+	    for name in $$(echo $$1 | tr , ' '); do \
 	        echo "sign-off of $$name started $$(date -u +%H:%M)"; \
-	        scripts/memory_watch --out $(SIGNOFF_DIR)/$$name.memory.txt -- \
-	            signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$name > $(SIGNOFF_DIR)/$$name.log 2>&1 & \
-	        jobs="$$jobs $$!:$$name"; \
+	        signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$name > $(SIGNOFF_DIR)/$$name.log 2>&1 & \
+	        pid=$$!; \
+	        scripts/memory_watch --pid $$pid --out $(SIGNOFF_DIR)/$$name.memory.txt & \
+	        jobs="$$jobs $$pid:$$name"; \
 	    done; \
+	}; \
+	finish() { \
 	    for job in $$jobs; do \
 	        wait $${job%%:*} || failed=$$((failed + 1)); \
 	        name=$${job#*:}; \
 	        cat $(SIGNOFF_DIR)/$$name.log; \
 	        echo "sign-off of $$name ended $$(date -u +%H:%M)"; \
-	        cat $(SIGNOFF_DIR)/$$name.memory.txt; \
 	    done; \
+	    jobs=""; \
+	}; \
+	build() { \
+	    for name in $$*; do \
+	        case $$name in \
+	        hsb_chip_eco1) $(MAKE) --no-print-directory $(SIGNOFF_BUILD_hsb_chip_eco1) || failed=$$((failed + 1));; \
+	        hsb_chip_eco2) $(MAKE) --no-print-directory $(SIGNOFF_BUILD_hsb_chip_eco2) || failed=$$((failed + 1));; \
+	        esac; \
+	    done; \
+	}; \
+	jobs=""; own=""; \
+	for wave in $(SIGNOFF_WAVES); do \
+	    build $$(echo $$wave | tr , ' '); \
+	    launch $$wave; \
+	    if [ -z "$$own" ]; then \
+	        build $(SIGNOFF_CONFIGS); \
+	        ( $(MAKE) --no-print-directory own-checks > $(SIGNOFF_DIR)/own_checks.log 2>&1; \
+	          echo $$? > $(SIGNOFF_DIR)/own_checks.status ) & \
+	        own=$$!; \
+	    fi; \
+	    finish; \
 	done; \
-	wait $$own; \
+	wait; \
+	for name in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_DIR)/$$name.memory.txt || failed=$$((failed + 1)); done; \
 	cat $(SIGNOFF_DIR)/own_checks.log; \
 	test "$$(cat $(SIGNOFF_DIR)/own_checks.status 2>/dev/null)" = 0 || failed=$$((failed + 1)); \
 	scripts/checkout_guard check $(BUILD_DIR)/signoff_checkout.txt || failed=$$((failed + 1)); \
