@@ -216,6 +216,14 @@ counts it.
      - not reported by the incremental route
      - 0
      - 73.29% routed (release 1.0 73.20%)
+   * - ECO 2 on the release 1.1 database: spares and decap cells (ECO 2)
+     - spare and decap placement, incremental route, GDS
+     - +0.200 (flow's report); sign-off +0.203
+     - 0
+     - +0.150
+     - not reported by the incremental route
+     - 0
+     - 73.69% routed (release 1.1 73.29%)
 
 Records
 -------
@@ -240,6 +248,11 @@ Records
 * ECO 1 (eco1.rst): the functional patch for CONTROL.single_lane, the
   approaches that failed and the one that served, its whole sign-off with the
   own checks on its layout, and the release 1.1 run.
+* ECO 2 (eco2.rst): spare groups and decap cells on the release 1.1 layout,
+  the runs that failed on the way, and its whole sign-offs.
+* Power by group (power.rst): the sign-off's power by group and kind for each
+  release, and the clock tree's share of the change between the two release
+  1.0 placements.
 
 The pictures ``placement.png`` and ``route.png`` were drawn from the placed and
 the routed DEF of the last run by ``make image`` and ``make route``.

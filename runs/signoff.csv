@@ -29,3 +29,18 @@ hsb_chip_eco1,setup_slack_ns,0.203249
 hsb_chip_eco1,synth_cells,72515
 hsb_chip_eco1,timed_endpoints,140420
 hsb_chip_eco1,wire_length_um,6.52759e+06
+hsb_chip_eco2,bench_latency_over_line_cycles,-62.6
+hsb_chip_eco2,bench_mpixels_per_s,227.29
+hsb_chip_eco2,cell_area_um2,1.72474e+06
+hsb_chip_eco2,core_area_um2,3.5036e+06
+hsb_chip_eco2,die_area_um2,6.31517e+06
+hsb_chip_eco2,excepted_endpoints,23466
+hsb_chip_eco2,exceptions,28
+hsb_chip_eco2,hold_slack_ns,0.049888
+hsb_chip_eco2,max_delays_ns,74.792
+hsb_chip_eco2,period_ns,6.5104
+hsb_chip_eco2,power_mw,187.507
+hsb_chip_eco2,setup_slack_ns,0.203245
+hsb_chip_eco2,synth_cells,72515
+hsb_chip_eco2,timed_endpoints,140420
+hsb_chip_eco2,wire_length_um,6.53606e+06

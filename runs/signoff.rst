@@ -1,6 +1,52 @@
 Sign-off
 ========
 
+Run time and memory, 27 December 2026
+-------------------------------------
+
+The whole sign-off runs its checks side by side inside one command, so its
+memory is that of the checks that overlap. ``scripts/memory_watch`` samples
+the resident memory of the sign-off and of every process under it every 5 s,
+from outside the run, and charges each process to the check whose folder it
+works in; the sign-off's own process, which runs the checks that need no
+outside tool, is charged to itself. The figures are from the first whole
+sign-off of ECO 2 (``signoff run signoff/hsb_chip_eco2.toml --record``, 03:18
+to 04:48 UTC, 1,080 samples), the largest of the three layouts.
+
+.. list-table:: peak resident memory, GiB
+   :header-rows: 1
+
+   * - step
+     - peak
+   * - the whole run
+     - 31.2, 26 minutes in
+   * - drc (the kit's deck in KLayout, tiled and extra rules)
+     - 16.6
+   * - timing (the timer over modes and corners)
+     - 13.1
+   * - the sign-off's own process
+     - 12.4
+   * - routing
+     - 6.0
+   * - lvs (extraction and comparison)
+     - 2.2
+   * - activity, gatesim, mutants, layout, ir, power
+     - 1.2 to 2.2 each
+   * - every other check
+     - under 1.0 each
+
+The drc and timing checks overlap with the sign-off's own process for most of
+the run, so one whole sign-off holds 25 to 31 GB for its first hour. Two side
+by side would need about 60 GB of the machine's 48 GB (an earlier pair of
+sign-offs side by side was stopped by the machine's memory), so ``make
+signoff`` runs the three configurations one after another
+(``SIGNOFF_WAVES``). It builds ECO 1 and ECO 2 while the first sign-off runs,
+and runs the own checks beside the later ones. With ``--release`` the kit's
+extra DRC rules are left out (one sign-off took about 70 minutes in the run of
+9cf1baa), so the whole target should take about four hours: the release
+flow and GDS (about 25 minutes) and three sign-offs. Without ``--release``
+the extra rules add about 50 minutes to each drc check.
+
 Release 1.0 and ECO 1 in one make signoff, 27 December 2026
 ------------------------------------------------------------
 
