@@ -215,6 +215,18 @@ them, and check-route on a rerun of the stage with a byte-identical DEF passed
 30 of 30 (setup +0.222 ns and hold +0.357 ns at the slow corner in its own
 timing of the four modes).
 
+Rebuilt from the commit
+-----------------------
+
+The CI run of commit 6e0a488 in a clean clone (27 December 2026, 06:19 to
+06:54 UTC, 19 of 19 steps passed) rebuilt release 1.0, ECO 1 and ECO 2 from
+synthesis. Its routed DEFs of release 1.0 and ECO 1 equal those of the make
+signoff run of 9cf1baa byte for byte, and their GDS files differ only in the
+time stamps of the library and cell records, so releases 1.0 and 1.1 still
+build unchanged. Its ECO 2 DEF equals the signed-off one byte for byte, and its
+GDS differs only in those time stamps. The hand-off views of ECO 2 (``make
+handoff``) were built and read back, with the spare-cell map among them.
+
 Memory and run time
 -------------------
 
