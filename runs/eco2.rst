@@ -237,10 +237,27 @@ memory). Two do not fit side by side in 48 GB, so ``make signoff`` runs the
 three configurations one after another, with ECO 1 and ECO 2 built during
 the first sign-off and the own checks beside the later ones.
 
+Sign-off with the release bars
+------------------------------
+
+``signoff run signoff/hsb_chip_eco2.toml --release`` on the same build
+(27 December 2026, 06:43 to 07:51 UTC; the checkout at commits 482c508 and
+fac42e5, which change only records and the README) ended::
+
+   PASS  drc          3 of 3 items passed, 2628 s
+   PASS  lvs          27 of 27 items passed, 3972 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hsb_chip_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+with setup +0.20325 ns, hold +0.049888 ns and 187.51 mW. It ran on the build
+folder of this checkout, not on a clean checkout with an empty one; the drc
+check left the kit's extra rules out, as it does for a release of over 10,000
+cells (the run above ran them). Its peak memory was 26.0 GiB (timing 13.1,
+the sign-off's own process 12.5, drc 9.2).
+
 Not yet done
 ------------
 
 The release run has not been made: one ``make signoff SIGNOFF_FLAGS=--release``
 of release 1.0, ECO 1 and ECO 2 from a clean checkout with an empty build
-folder (about four hours), which also gives ECO 2's sign-off with the release
-bars and its record check against the figures above.
+folder (about four hours). Until it has passed, release 1.2 is not released.

@@ -36,8 +36,10 @@ to 04:48 UTC, 1,080 samples), the largest of the three layouts.
      - under 1.0 each
 
 The drc and timing checks overlap with the sign-off's own process for most of
-the run, so one whole sign-off holds 25 to 31 GB for its first hour. Two side
-by side would need about 60 GB of the machine's 48 GB (an earlier pair of
+the run, so one whole sign-off holds 25 to 31 GB for its first hour. With
+``--release`` (no extra DRC rules) the peak was 26.0 GiB, with drc at 9.2
+(``signoff run signoff/hsb_chip_eco2.toml --release``, 06:43 to 07:51 UTC). Two side
+by side would need 52 to 62 GB of the machine's 48 GB (an earlier pair of
 sign-offs side by side was stopped by the machine's memory), so ``make
 signoff`` runs the three configurations one after another
 (``SIGNOFF_WAVES``). It builds ECO 1 and ECO 2 while the first sign-off runs,
