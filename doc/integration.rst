@@ -222,17 +222,23 @@ period of the clock that samples them and not checked for hold.
      - requirement of the PHY (slow, typical, fast corner)
      - capacitance
    * - rx_char[59:0]
-     - valid at most 3.313, 2.187, 1.491 ns after the rising rx_clk edge
+     - valid at most 3.313, 2.187, 1.491 ns after the rising rx_clk edge;
+       changes no earlier than 3.196, 2.109, 1.438 ns after the rising rx_clk
+       edge
      - drives up to 0.2 pF
    * - rx_locked
-     - changes at most 3.313, 2.187, 1.491 ns after the rising rx_clk edge
+     - changes at most 3.313, 2.187, 1.491 ns after the rising rx_clk edge;
+       changes no earlier than 3.196, 2.109, 1.438 ns after the rising rx_clk
+       edge
      - drives up to 0.2 pF
    * - tx_data[63:0], tx_valid
      - needs at most 2.604, 1.719, 1.172 ns of setup before the rising tx_clk
        edge and at most 0.05 ns of hold
      - input, 0.005 pF
    * - tx_ready, link_up
-     - valid at most 2.604, 1.719, 1.172 ns after the rising tx_clk edge
+     - valid at most 2.604, 1.719, 1.172 ns after the rising tx_clk edge;
+       changes no earlier than 2.487, 1.641, 1.119 ns after the rising tx_clk
+       edge
      - drives up to 0.2 pF
    * - rx_clk, tx_clk
      - clock inputs, returned from the ends of their trees

@@ -123,11 +123,13 @@ corners, and a simulation model) are part of this project.
    * - rx_char[59:0]
      - out
      - two characters for each lane on every rising rx_clk edge, valid at most
-       3.313 ns (40% of the character period) after the edge
+       3.313 ns (40% of the character period) after the edge; changes no
+       earlier than 3.196, 2.109, 1.438 ns after the rising rx_clk edge
    * - rx_locked
      - out
-     - high while the PHY is locked; changes after a rising rx_clk edge, and
-       the core treats it as asynchronous
+     - high while the PHY is locked; changes no earlier than 3.196, 2.109,
+       1.438 ns after a rising rx_clk edge, and the core treats it as
+       asynchronous
    * - rx_enable
      - in
      - enables the PHY; static (register CONTROL)
@@ -156,11 +158,13 @@ rx_locked is low; rx_char is then undefined.
    * - tx_ready
      - out
      - the PHY takes the word in this cycle; valid at most 2.604 ns after the
-       rising tx_clk edge
+       rising tx_clk edge; changes no earlier than 2.487, 1.641, 1.119 ns after
+       the rising tx_clk edge
    * - link_up
      - out
-     - high while the serial link is up; changes after a rising tx_clk edge,
-       and the core treats it as asynchronous
+     - high while the serial link is up; changes no earlier than 2.487, 1.641,
+       1.119 ns after a rising tx_clk edge, and the core treats it as
+       asynchronous
    * - tx_enable
      - in
      - enables the PHY; static (register CONTROL)
@@ -186,14 +190,17 @@ the packets named below. The following subset is supported.
   (12 bits a component), taken from the AVI InfoFrame or forced by register
   VIDEO_FORMAT.
 * Packets: audio clock regeneration (type 0x01), audio sample (0x02, layout 0
-  with two channels and layout 1 with eight), AVI InfoFrame (0x82) and audio
-  InfoFrame (0x84). Other packets are decoded, corrected and dropped.
+  with two channels and layout 1 with three to eight channels), AVI InfoFrame
+  (0x82) and audio InfoFrame (0x84). Other packets are decoded, corrected and
+  dropped. InfoFrames with a wrong checksum and AVI InfoFrames with Y = 3 are
+  ignored; the flat and B bits of audio sample packets are not read.
 * A header or subpacket with one wrong bit is corrected and counted in
   BCH_CORRECTED. One with more errors that the code detects is dropped with its
   whole packet and counted in BCH_UNCORRECTABLE.
 * Up to 8 characters of skew between lanes, measured at each video guard band.
   The decoder realigns at the video guard band, so that pixel 0 of every line is
-  the first pixel of a pair.
+  the first pixel of a pair. After a receive-path reset, data islands are
+  decoded from the first video guard band on.
 * Active lines of 2 to 2,560 pixels. A longer line is dropped whole.
 * A line of an odd number of pixels ends in a half pair.
 
@@ -224,7 +231,9 @@ co-sited samples of pairs k - 1, k, k + 1 and k + 2::
    C(2k+1) = clamp12((c0 * (C[k-1] + C[k+2]) + c1 * (C[k] + C[k+1]) + 64) >> 7)
 
 C[j] is the Cb (or Cr) sample of pair j, with C[-1] = C[0] and C[j] = C[n - 1]
-for j >= n, where n is the number of pairs in the line. c0 and c1 are the signed
+for j >= n, where n is the number of pairs in the line. A half pair's missing
+odd pixel counts as zero and n counts the half pair, so an odd 4:2:2 line's last
+pair has Cr = 0. c0 and c1 are the signed
 8-bit fields of CHROMA_FILTER, reset to -8 and 72 (the taps -1/16, 9/16, 9/16,
 -1/16). clamp12 limits to 0 to 4095.
 
@@ -264,7 +273,7 @@ Link packets
 ------------
 
 Every packet is a header word, its payload words and a trailer word. The first
-word is sent first. Packets follow each other without gaps while tx_ready is high.
+word is sent first. tx_valid can be low between any two words of a packet.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -313,7 +322,8 @@ bit 0, without reflection, and is sent complemented.
 
 A line packet is sent for each line that arrived whole, in arrival order. A
 dropped line leaves a gap in the line numbers. Audio is sent in packets of
-whole frames, up to 32 samples. An audio packet starts only when 16 or more
+whole frames. An audio packet carries as many whole frames of the due samples
+as fit in 32 samples. An audio packet starts only when 16 or more
 samples are due and no finished line waits, or when 64 or more samples are due.
 A packet already started is always finished.
 
@@ -332,10 +342,14 @@ than 128 are buffered it is lowered by the same amount.
 
 The audio is muted after reset, after each change of N, CTS by more than 1/64,
 channel count or the audio InfoFrame's sample frequency field, and while memory
-BIST runs. Muting flushes the buffer and stops audio packets. Audio is unmuted
-once the buffer holds 256 samples. A buffer that overflows flushes and mutes too.
-Each flush is counted in AUDIO_FLUSHES. An ACR packet with the last N and a CTS
-within 1/64 of the last one changes nothing, however often it is repeated.
+BIST runs. After reset the first ACR packet is no change, and an audio
+InfoFrame is compared with the reset values of STATUS.audio_channels and
+audio_frequency. Muting flushes the buffer and stops audio packets. Audio is
+unmuted once the buffer holds 256 samples. A buffer that overflows flushes and
+mutes too. Each flush is counted in AUDIO_FLUSHES. An ACR packet with the last N
+and a CTS within 1/64 of the last packet's mutes nothing, however often it is
+repeated; ACR_CTS shows its CTS. A buffer that runs dry stays unmuted; a wrap
+with less than a whole frame buffered makes nothing due.
 
 SPI protocol
 ------------
@@ -357,6 +371,7 @@ second the register address.
      - ignored to the end of the frame
 
 A write takes effect after its last bit, even if spi_cs_n rises right after it.
+SCLK edges after a write's last data bit are ignored.
 A frame cut short is ignored. spi_miso is low outside the data bytes of a read.
 A read returns the register's value at a point between the address byte's last
 edge and the dummy byte's last edge. A read of a counter and an event that
@@ -370,7 +385,8 @@ Registers
 
 32-bit registers at word addresses. RW registers keep what was written; RO
 registers are status. W1C bits are cleared by writing a one. Counters saturate at
-their maximum and are cleared by a write of any value.
+their maximum and are cleared by a write of any value. A line dropped for more
+than one cause is counted once, under the cause met first.
 
 In the table, WC marks a counter and WO the BIST start bit, which reads 0. The
 domain is the clock of the register that holds or produces the field, and for a
@@ -549,13 +565,15 @@ receive path's reset is released only after the core side has acknowledged it,
 so it always lasts at least three core cycles and three character cycles. While
 the receive path is in reset, the core drops the line in progress, stops filling
 the audio buffer and holds both FIFOs empty. The packet on the link is finished
-normally. A line that was whole before the reset is still sent. After the
+normally. A line that was whole before the reset is still sent, except at a
+BIST start, which discards the lines waiting in the line buffer. After the
 release the decoder writes nothing until the first line of the next frame (the
 first active line after a change of VSYNC), so that every line packet after a
 reset is whole and carries its true line number.
 
 No port accepts a transfer while the logic behind it is in reset: tx_valid is low
-during a chip reset, SPI frames are ignored until rst_n has been high for 1 us,
+during a chip reset, the board starts no SPI frame until rst_n has been high for
+1 us,
 and rx_char is ignored during the receive path's reset.
 
 In test mode (test_mode high) every asynchronous reset comes from rst_n alone,

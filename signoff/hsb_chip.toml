@@ -128,7 +128,7 @@ reason = "in test mode rst_n clears every register directly and the reset synchr
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_phy/rx_locked"]
-reason = "the RX PHY's lock status, launched in the character domain, taken through hsb_sync into the core's status register; link_up comes from the serializer on the core clock, so its path to the status register is timed as a same-clock path"
+reason = "the RX PHY's lock status, launched in the character domain, taken through hsb_sync into the core's status register"
 
 [[crossing]]
 scheme = "synchroniser"
