@@ -100,6 +100,7 @@ include tools/scan.mk
 include tools/equiv.mk
 include tools/eco1.mk
 include flow/eco2.mk tools/eco2.mk
+include tools/eco3.mk
 
 # landing checks
 ci:
@@ -107,7 +108,7 @@ ci:
 include flow/finish.mk
 include flow/budgets.mk
 include flow/check_route.mk
-include flow/signoff.mk flow/eco1_checks.mk flow/eco2_checks.mk
+include flow/signoff.mk flow/eco1_checks.mk flow/eco2_checks.mk flow/eco3_checks.mk
 include flow/handoff.mk tools/handoff.mk
 include flow/decap.mk flow/spares.mk flow/power.mk
 

@@ -194,6 +194,11 @@ the packets named below. The following subset is supported.
   (0x82) and audio InfoFrame (0x84). Other packets are decoded, corrected and
   dropped. InfoFrames with a wrong checksum and AVI InfoFrames with Y = 3 are
   ignored; the flat and B bits of audio sample packets are not read.
+* In layout 1 the sample slot is the channel number, and a slot above the
+  channel count less one of the last audio InfoFrame is not taken. Until the
+  first audio InfoFrame after a chip reset that count is 1, as
+  STATUS.audio_channels reads, so a layout 1 packet gives channels 0 and 1. A
+  receive-path reset keeps the count.
 * A header or subpacket with one wrong bit is corrected and counted in
   BCH_CORRECTED. One with more errors that the code detects is dropped with its
   whole packet and counted in BCH_UNCORRECTABLE.
@@ -401,13 +406,7 @@ doc/registers.toml.
 Lane mode
 ~~~~~~~~~
 
-In release 1.0, CONTROL.single_lane is meant to be changed while no video
-arrives, or while the receive path is held in reset by CONTROL.rx_reset. A change
-while lines arrive leaves the line in progress and the next line undefined.
-Either can be sent with wrong pixels and a wrong pixel count, or be lost. The
-lines after them are whole.
-
-From release 1.1 (ECO 1), CONTROL.single_lane may be written at any time. Every
+CONTROL.single_lane may be written at any time. Every
 frame is formed in one lane mode, the value that CONTROL.single_lane holds at the
 frame start. The frame start is the core cycle in which the pixel lanes take the
 frame's first pixel pair from the video FIFO. The lanes decide the mode there, and
@@ -444,8 +443,8 @@ and formed in its frame's mode.
        frame's mode, ahead of the next frame's first pair, and are dropped with
        their line. The decoder writes nothing after the release before the
        first line of a frame, so the first line that arrives after the release
-       is formed in the value held at that frame's start. Writing the mode
-       under CONTROL.rx_reset therefore works as in release 1.0
+       is formed in the value held at that frame's start, also when the mode
+       is written under CONTROL.rx_reset
    * - no video after a frame has started
      - the mode in effect does not change, and a write applies at the next frame
        start. A source that stops inside a frame and resumes in the same frame
@@ -458,9 +457,9 @@ and formed in its frame's mode.
      - lane 0 always runs alone; CONTROL.single_lane reads as written and has no
        effect, and STATUS.single_lane reads 1
 
-A read of CONTROL returns the value written at once. Release 1.1 adds the
-read-only field STATUS.single_lane (bit 16, clk_core), the lane mode of the frame
-in progress (1 when lane 0 alone carries it). It changes one core cycle after the
+A read of CONTROL returns the value written at once. The read-only field
+STATUS.single_lane (bit 16, clk_core) gives the lane mode of the frame in
+progress (1 when lane 0 alone carries it). It changes one core cycle after the
 frame start and, until the first frame after chip reset, follows
 CONTROL.single_lane two core cycles later. Its reset value is 0.
 
@@ -521,7 +520,11 @@ macro's BIST port, one a cycle, with A_BIST_BM tied high:
 No other operation, and no write-through (A_BIST_WEN and A_BIST_REN both high)
 in particular, is issued while A_BIST_EN is high. A_BIST_EN rises before the
 first step and falls after the last with A_MEN and A_BIST_MEN low in the cycle
-before and the cycle after the change, as the macro's datasheet requires.
+before and the cycle after the change, as the macro's datasheet requires. This
+holds also when a chip reset ends a run: the reset takes A_MEN and A_BIST_MEN
+low at once, and A_BIST_EN falls two or three core cycles later, so clk_core
+must run while rst_n is low. After power-up A_BIST_EN is unknown until the
+second core edge in reset, while A_MEN and A_BIST_MEN are low.
 Every read is compared with its expected word. The first miscompare of a macro stores its address and sets its fail flag.
 Every read word of a macro, compared or not, is shifted into the macro's 16-bit
 signature register, from its bit W-1 down to bit 0, one bit a step, as in the
@@ -547,7 +550,8 @@ Resets
      - minimum length
    * - chip
      - rst_n low
-     - every register (asynchronously)
+     - every register asynchronously, but for the macros' BIST enables, which
+       fall two or three core cycles later
      - 1 us
    * - receive path
      - rx_locked low, CONTROL.rx_reset, a BIST run, or rst_n

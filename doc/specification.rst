@@ -63,8 +63,8 @@ Units
 The sizing parameter ``LANES`` is 2. Two lanes take a pixel each per cycle (307.2
 Mpixel/s) and carry 2560x1440 at 60 Hz. Register CONTROL.single_lane runs lane 0
 alone, which serves up to 1920x1080 at 60 Hz (153.6 Mpixel/s), while lane 1 runs
-in step and forms no pixel. From release 1.1 the mode may change in traffic and
-takes effect at the next frame start.
+in step and forms no pixel. The mode may change in traffic and takes effect at
+the next frame start.
 
 The line buffer offers the words of a line to the packetizer only after the
 packetizer has started that line's packet, and offers none between a line's last
@@ -155,8 +155,11 @@ A_BM and A_BIST_BM are tied high, because every write is a full word, and A_DLY
 is tied high, as the datasheet asks. The datasheet forbids an access in the cycle
 before and after A_BIST_EN changes. BIST therefore starts only with the receive
 path held in reset and the packetizer idle, A_MEN and A_BIST_MEN are low for one
-cycle on each side of the change, and the SRAM wrapper asserts the rule. In test
-mode A_MEN, A_BIST_MEN and A_BIST_EN are forced low.
+cycle on each side of the change, and the SRAM wrapper asserts the rule. The
+BIST enable and its copies in the line buffer's banks have no reset. A chip reset
+clears the access enables at once, and the BIST enable falls at the first core
+edge after mbist's busy has been seen low, two or three edges after rst_n falls.
+In test mode A_MEN, A_BIST_MEN and A_BIST_EN are forced low.
 
 Clocks
 ------

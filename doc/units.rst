@@ -24,10 +24,9 @@ Conventions
   from the register file has a cycle of its own. A change therefore reaches
   them one cycle later. The lanes keep a frame copy of their settings, so a
   change takes effect at the next frame start. CONTROL.audio_enable is static
-  while traffic runs. In release 1.0 CONTROL.single_lane is static too; from
-  release 1.1 (ECO 1) it joins the lanes' frame copy, and the line buffer
-  takes the mode from the lanes' outputs (Stanstead-HSB interface, section
-  Lane mode).
+  while traffic runs. CONTROL.single_lane joins the lanes' frame copy, and the
+  line buffer takes the mode from the lanes' outputs (Stanstead-HSB interface,
+  section Lane mode).
 * Pulses crossing a clock domain use ``hsb_cdc_pulse``, held words
   ``hsb_cdc_word``, single bits ``hsb_sync``. No unit instantiates a kit cell
   directly: SRAMs, clock gates, clock muxes and synchronizers only through
@@ -83,7 +82,8 @@ Data path
      - inputs
      - outputs
    * - decoder (clk_char)
-     - rx_char[59:0]
+     - rx_char[59:0]; char_rst_n (chip reset alone, for the channel count that
+       frames layout 1 packets)
      - vid_valid, vid_data[51:0] (to video_cdc); aud_valid, aud_data[31:0]
        (to audio); acr_valid, acr_n[19:0], acr_cts[19:0]; aif_valid,
        aif_channels[2:0], aif_rate[2:0]; avi_valid, avi_format[1:0];
@@ -96,11 +96,11 @@ Data path
      - clk_front, clk_back, in_valid, in_data[52:0], cfg_format[1:0],
        cfg_matrix[143:0], cfg_offset_y[11:0], cfg_offset_c[11:0],
        cfg_offset_out[29:0], cfg_chroma[15:0], single_lane
-     - in_ready, out_valid, out_pixel[23:0], out_flags[4:0]; from release 1.1
+     - in_ready, out_valid, out_pixel[23:0], out_flags[4:0];
        frame_single (lane mode of the frame in progress, to STATUS)
    * - line_buffer
      - clk (control), clk_bank[4:0] (the wrappers of each bank of three
-       macros), lane outputs, single_lane (not from release 1.1), rx_held, line_start, word_ready,
+       macros), lane outputs, rx_held, line_start, word_ready,
        mem_block, slots_clear, test_mode, BIST bus
      - line_avail, line_pixels[11:0], line_number[11:0], line_first;
        word_valid, word_data[47:0], word_last; lb_idle; st_drop_overrun,
@@ -215,7 +215,9 @@ both FIFOs are held, the packetizer is idle and the line buffer reports lb_idle;
 raise mem_block and bist_active and pulse the audio flush; hold every enable low
 for one cycle; raise bist_en with bist_men low for one cycle; run the March
 elements; drop bist_men for one cycle, drop bist_en, wait two more cycles; pulse
-slots_clear; drop mem_block, bist_active, pkt_hold and rx_hold.
+slots_clear; drop mem_block, bist_active, pkt_hold and rx_hold. bist_en has no
+reset: after a chip reset it falls at the first edge at which busy was low at the
+edge before, so bist_men has been low for a cycle.
 
 The line buffer registers the BIST bus once more in each bank, on the bank's
 clock, so a line macro returns its BIST read data three cycles after the request

@@ -7,18 +7,24 @@ SIGNOFF_FLAGS ?=
 
 # Configurations in a wave run side by side, and the waves one after another.
 # A whole sign-off of this chip holds 31 GB at its peak, so two do not
-# fit the machine's 48 GB (runs/signoff.rst, Run time).
-SIGNOFF_WAVES ?= hsb_chip hsb_chip_eco1 hsb_chip_eco2
+# fit the machine's 48 GB (runs/signoff.rst, Run time). The release offered
+# is release 1.3 (ECO 3); the earlier ones are signed off on request, as
+# SIGNOFF_WAVES="hsb_chip hsb_chip_eco1 hsb_chip_eco2".
+SIGNOFF_WAVES ?= hsb_chip_eco3
 SIGNOFF_BUILD_hsb_chip_eco1 = eco1
 SIGNOFF_BUILD_hsb_chip_eco2 = eco2
+SIGNOFF_BUILD_hsb_chip_eco3 = eco3
 SIGNOFF_CONFIGS = $(subst $(comma), ,$(SIGNOFF_WAVES))
 comma = ,
 
-OWN_CHECKS = "budgets BUDGET_STAGE=7_route" "scan-sim" "reset-sim" "equiv EQUIV_STAGE=7_route" "check" "check-route" \
-    "eco1-checks" "eco2-checks"
+OWN_CHECKS_hsb_chip = "budgets BUDGET_STAGE=7_route" "scan-sim" "reset-sim" "equiv EQUIV_STAGE=7_route" "check" "check-route"
+OWN_CHECKS_hsb_chip_eco1 = "eco1-checks"
+OWN_CHECKS_hsb_chip_eco2 = "eco2-checks"
+OWN_CHECKS_hsb_chip_eco3 = "eco3-checks"
+OWN_CHECKS = $(foreach name,$(SIGNOFF_CONFIGS),$(OWN_CHECKS_$(name)))
 
-# the project's own checks of what the sign-off does not measure, on the three
-# layouts; every one runs, and the target fails if any failed
+# the project's own checks of what the sign-off does not measure, on the
+# layouts signed off; every one runs, and the target fails if any failed
 own-checks:
 	@failed=0; \
 	for target in $(OWN_CHECKS); do \
@@ -28,8 +34,8 @@ own-checks:
 	echo "own checks failed: $$failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off of release 1.0, ECO 1 and ECO 2. The ECOs are built while
-# the first wave is signed off, and the own checks run beside the later waves.
+# The whole sign-off of the configurations in SIGNOFF_WAVES. ECOs are built
+# before their wave, and the own checks run beside the sign-off.
 # Each sign-off is watched by scripts/memory_watch, which records the peak
 # memory of every check from outside the run. Every step runs, and the target
 # fails if any failed. A run is one commit's: the target also fails if the
@@ -61,6 +67,7 @@ signoff: route gds $(BUILD_DIR)/pad_table.rst
 	        case $$name in \
 	        hsb_chip_eco1) $(MAKE) --no-print-directory $(SIGNOFF_BUILD_hsb_chip_eco1) || failed=$$((failed + 1));; \
 	        hsb_chip_eco2) $(MAKE) --no-print-directory $(SIGNOFF_BUILD_hsb_chip_eco2) || failed=$$((failed + 1));; \
+	        hsb_chip_eco3) $(MAKE) --no-print-directory $(SIGNOFF_BUILD_hsb_chip_eco3) || failed=$$((failed + 1));; \
 	        esac; \
 	    done; \
 	}; \
