@@ -113,7 +113,8 @@ foreach entry $eco_added {
     set scan_cell [regsub {^sg13g2_(dfrbpq?)_} $cell {sg13g2_s\1_}]
     set master [$db findMaster $scan_cell]
     if {$master eq "NULL"} { error "eco: no cell $scan_cell" }
-    set inst [odb::dbInst_create $block $master $name]
+    # the layout's names escape brackets, as its DEF and netlists write them
+    set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
     lappend added $inst
     foreach {pin net} $pins {
         if {![dict exists $eco_siblings $name/$pin]} continue
@@ -513,7 +514,8 @@ while {[gets $release_map line] >= 0} {
         continue
     }
     lassign $fields chain number name group tree edge
-    if {$name in $eco_removed} continue
+    # the map writes the layout's escaped names, the patch the netlist's
+    if {[string map {\\ {}} $name] in $eco_removed} continue
     foreach flop [concat [list $name] [lreverse [expr {[dict exists $chain_after $name] ? [dict get $chain_after $name] : {}}]]] {
         dict incr position $chain
         puts $map [format "%d %d %s %d %d %s" $chain [dict get $position $chain] $flop $group $tree $edge]
