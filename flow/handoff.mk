@@ -83,10 +83,10 @@ check_handoff = scripts/check_handoff --dir $(1) --work $(2) --def $(BUILD_DIR)/
     $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) "$(HANDOFF_LIBS_$(corner))") \
     --modes $(HANDOFF_MODES) > $(3)
 
-# make handoff gives the newest release's views (ECO 2's); make
-# handoff-release and make handoff-eco1 give the earlier ones
+# make handoff gives the views of the release offered (ECO 3's); make
+# handoff-release, handoff-eco1 and handoff-eco2 give the earlier ones
 ifeq ($(BUILD_DIR),build/$(DESIGN))
-handoff: handoff-eco2
+handoff: handoff-eco3
 handoff-release: handoff-views
 else
 handoff: handoff-views

@@ -11,6 +11,7 @@ SIGNOFF_FLAGS ?=
 # is release 1.3 (ECO 3); the earlier ones are signed off on request, as
 # SIGNOFF_WAVES="hsb_chip hsb_chip_eco1 hsb_chip_eco2".
 SIGNOFF_WAVES ?= hsb_chip_eco3
+SIGNOFF_BUILD_hsb_chip = route gds $(BUILD_DIR)/pad_table.rst
 SIGNOFF_BUILD_hsb_chip_eco1 = eco1
 SIGNOFF_BUILD_hsb_chip_eco2 = eco2
 SIGNOFF_BUILD_hsb_chip_eco3 = eco3
@@ -34,13 +35,13 @@ own-checks:
 	echo "own checks failed: $$failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off of the configurations in SIGNOFF_WAVES. ECOs are built
-# before their wave, and the own checks run beside the sign-off.
+# The whole sign-off of the configurations in SIGNOFF_WAVES. Each layout is
+# built before its wave, and the own checks run beside the sign-off.
 # Each sign-off is watched by scripts/memory_watch, which records the peak
 # memory of every check from outside the run. Every step runs, and the target
 # fails if any failed. A run is one commit's: the target also fails if the
 # checkout moves while it runs.
-signoff: route gds $(BUILD_DIR)/pad_table.rst
+signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
 	scripts/checkout_guard start $(BUILD_DIR)/signoff_checkout.txt || failed=$$((failed + 1)); \
@@ -65,6 +66,7 @@ signoff: route gds $(BUILD_DIR)/pad_table.rst
 	build() { \
 	    for name in $$*; do \
 	        case $$name in \
+	        hsb_chip) $(MAKE) --no-print-directory $(SIGNOFF_BUILD_hsb_chip) || failed=$$((failed + 1));; \
 	        hsb_chip_eco1) $(MAKE) --no-print-directory $(SIGNOFF_BUILD_hsb_chip_eco1) || failed=$$((failed + 1));; \
 	        hsb_chip_eco2) $(MAKE) --no-print-directory $(SIGNOFF_BUILD_hsb_chip_eco2) || failed=$$((failed + 1));; \
 	        hsb_chip_eco3) $(MAKE) --no-print-directory $(SIGNOFF_BUILD_hsb_chip_eco3) || failed=$$((failed + 1));; \
