@@ -48,13 +48,11 @@ kept in the repository. ``make`` rebuilds them from the committed files.
 Hand-off views
 --------------
 
-``make handoff`` writes the views that chip integration receives into
-build/hsb_chip/handoff and reads each one back. It works from the routed layout
-(7_route) and the GDS of ``make gds`` and rebuilds neither, so a missing input
-or a GDS older than the routed DEF stops it.
-The same views of the ECO 1 layout (release 1.1), with its register map,
-go to build/eco1/hsb_chip/handoff; they come from the ECO stage's routed
-database and GDS (``make eco1``), which ``make handoff`` does not rebuild either.
+``make handoff`` writes the views of release 1.3 (ECO 3) that chip
+integration receives into build/eco3/hsb_chip/handoff and reads each one back.
+It works from the ECO stage's routed layout (7_route) and GDS (``make eco3``)
+and rebuilds neither, so a missing input or a GDS older than the routed DEF
+stops it.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +432,7 @@ Spare-cell map
 ~~~~~~~~~~~~~~
 
 ``make spare-map`` writes the spare-cell map of a routed layout into its
-handoff folder (build/eco2/hsb_chip/handoff for ECO 2), as spare_map.csv with
+handoff folder (build/eco3/hsb_chip/handoff for ECO 3), as spare_map.csv with
 a summary in spare_map.rst. scripts/spare_map reads the routed DEF, the LEF
 and the standard-cell Liberty, and both files name it and the DEF on their
 first line. The map has one row for every spare and tie cell.
@@ -483,7 +481,7 @@ spares to use, since their outputs are then connected.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only change on the ECO 2 layout may change only the metal and via
+A metal-only change on the ECO 3 layout may change only the metal and via
 layers, Metal1 to Metal5, TopMetal1 and TopMetal2 with Via1 to Via4, TopVia1 and
 TopVia2. The base layers of the kit (Activ, GatPoly, nSD, pSD, Cont and the
 wells) stay as they are, so only the metal and via masks are made again. The
@@ -500,7 +498,7 @@ change uses the spares as follows:
    domain. Its D input then takes the new logic.
 
 The sign-off configuration of such a change holds the base layers with its
-[frozen] table. The start is the ECO 2 routed DEF, and the table keeps its
+[frozen] table. The start is the ECO 3 routed DEF, and the table keeps its
 ports, pin shapes, pin order and outline, keeps every cell of it in place
 (placement), and keeps the base layers, for which every cell of the start, fill
 cells too, must stand with the same master at the same place. The layers entry
@@ -509,7 +507,7 @@ no other layer may. The netlist, logic and clock tree are not kept, since the
 change rewires nets and can add a sink to a clock leaf. For example::
 
    [frozen]
-   start = "build/eco2/hsb_chip/7_route.def"
+   start = "build/eco3/hsb_chip/7_route.def"
    keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement"]
    layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4",
        "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
@@ -523,19 +521,17 @@ Known limitations
 * A_BIST_EN has no timing arc in the kit's Liberty of the SRAMs, so static
   timing does not check its path. It is safe only because no access is made in
   the cycle before or after it changes, which the wrapper assertion
-  bist_enable_quiet checks in simulation (Design review, R-13).
+  bist_enable_quiet and the SRAM model's pin checks check in simulation
+  (Design review, R-13). After a chip reset A_BIST_EN falls on clk_core edges,
+  so clk_core must run while rst_n is low.
 * The hold false paths through rx_locked and link_up in the capture and shift
   modes rest on the test conditions above. No proof or assertion covers a pin
   that changes during a test.
 * CONTROL.audio_enable is to stay static while traffic runs. A change of
   test_mode or scan_en in traffic was not analysed.
-* In release 1.0, CONTROL.single_lane is to stay static while traffic runs: a
-  change in traffic leaves the line in progress and the next line undefined,
-  and their contents are not checked. From release 1.1 (ECO 1) a change takes
-  effect at the next frame start (Stanstead-HSB interface, section Lane mode).
-* Not covered by the chip testbench: three- and six-channel audio, 4:2:2 lines
-  of odd length, and a write and a hardware update of one register in the same
-  cycle. LAST_LINE's line count after a receive-path reset is checked against
+* Not covered by the chip testbench: 4:2:2 lines of odd length, layout 1
+  audio before the first audio InfoFrame, and a write and a hardware update of
+  one register in the same cycle. LAST_LINE's line count after a receive-path reset is checked against
   a range of two values, not an exact count.
 * Some mutants of the RTL survive the chip testbench. Stanstead-HSB
   verification lists them with the reason why each stays.

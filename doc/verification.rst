@@ -221,8 +221,12 @@ Unit testbenches in tests/unit (``make unit-tests``) check each unit against its
 own reference, with random stalls and, for the crossing FIFO, a random
 synchronizer delay and a receive-path reset in every cycle of a transfer.
 
-Not covered: three- and six-channel audio, 4:2:2 lines of odd length, and a
-write and a hardware update of one register in the same cycle. The contents of
+Not covered: 4:2:2 lines of odd length, and a write and a hardware update of
+one register in the same cycle. The model takes an odd 4:2:2 line's last Cr from
+its half pair's even pixel, where the interface specification (Pixel formats and
+conversion) takes zero, so such a line differs from the model in its last
+payload words. Audio of three to seven channels is covered from ECO 3 on
+(below). The contents of
 the two lines that a change of CONTROL.single_lane in traffic leaves undefined
 are not checked, and the change was written only from one lane to two (directly)
 and from two to one (under CONTROL.rx_reset). A write in horizontal blanking
@@ -333,6 +337,57 @@ sequence at the ports shows it:
        after the release only after the test-mode resets (6 and 10 times). The
        24,644 and 48,709 link words were the same with and without the mutant,
        and both runs passed on the design and on the mutant.
+
+Testbench of ECO 3
+------------------
+
+ECO 3 (release 1.3) adds three groups by a patch (eco/eco3_tb.patch) on ECO 1's
+testbench, written from the interface specification, not from the RTL. The
+HDMI source model sends layout 1 audio for three to eight channels, channel c in
+slot c, with the right slot of the last subpacket zero for an odd count, and an
+audio InfoFrame whose count and speaker allocation match. The model's checks of
+whole frames (header count, sample count a multiple of the channels, zero fill
+and sample order against the source) then hold each count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - groups added by ECO 3
+   * - audio
+     - layout 1 with three, seven, six and four channels at 192 kHz (N 128 at
+       the 1080p character clock), then five channels at the 1440p character
+       clock with N 2048 and CTS 20125 and an audio sample packet in every
+       horizontal blanking; each waits for the mute of the change and the
+       unmute, reads STATUS's audio fields and takes two packets
+   * - bist
+     - rst_n held low for 1 us 12 us into a BIST run; STATUS, BIST_RESULT and
+       BIST_MACRO0 to 16 at their reset values, then a run that must pass with
+       every macro's signature; the wrapper assertion bist_enable_quiet and the
+       SRAM model's pin checks judge the enable order
+   * - video_1080
+     - two lanes, frames of seven lines of 231, 670, 881, 1379, 1304, 182 and
+       900 pixels with 1080p blanking, and a write of CONTROL.single_lane whose
+       last SCLK edge comes 160 ns after line 3's first pixel reaches rx_char;
+       every line of that frame and the next whole with its own number,
+       STATUS.single_lane in both frames, LAST_LINE and LINES_SENT
+
+On the release 1.1 RTL the audio run fails (samples 0x30000000, 0x50000000 and
+0x70000000 of the unused slot, packets that start inside a frame) and the bist
+run fails on bist_enable_quiet at every macro. On the release 1.0 RTL the
+video_1080 group loses line 3 uncounted and numbers lines 4 to 6 one low. All
+twelve runs pass on the RTL of ECO 3 in the simulator and in Verilator. The
+watchdogs of audio and bist were lengthened. Not covered: what a layout 1 packet
+gives before the first audio InfoFrame, the channel count kept through a
+receive-path reset, the zero fill of a five-channel packet (those packets hold
+20 samples), a chip reset during BIST entry or exit, and a reset with clk_core
+stopped, in which A_BIST_EN would stay high (the interface specification asks
+for clk_core to run while rst_n is low). In the simulator the bist run prints
+BENCH PASS on release 1.1 and fails by its exit status alone, since the
+testbench's verdict does not count the assertion and model errors. The twelve
+runs took 64 s together in the sign-off's bench check of 27 December 2026, over
+the 40 s that the sign-off asks for the sake of its gate-level and mutant runs;
+on the same loaded machine the added groups cost about 4 s.
 
 Scan and reset simulations
 --------------------------
