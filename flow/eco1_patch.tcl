@@ -61,7 +61,32 @@ if {$router_hook ne ""} {
     global_route -start_incremental
 }
 
-# removed registers: a scan chain that ran through one now runs past it
+# removed registers: a scan chain that ran through one now runs past it. The
+# next scan input (a flip-flop's SCD, a lockup latch's D or the chain's
+# scan-out gate) can stand behind repair buffers, inverter pairs or hold delay
+# cells that also drive functional loads, so those are followed.
+proc chain_loads {net {inverted 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" || ([string match sg13g2_dllrq* $master] && $pin eq "D")
+            || ([string match *u_scan_out.u_gate_* [$inst getName]] && $pin eq "B")} {
+            if {$inverted} { error "eco: [$inst getName]/$pin takes the chain inverted" }
+            lappend found $iterm
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} { lappend found {*}[chain_loads $output $inverted] }
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend found {*}[chain_loads $output [expr {!$inverted}]] }
+        }
+    }
+    return $found
+}
+
 set removed {}
 set removed_outputs {}
 foreach name $eco_removed {
@@ -70,16 +95,13 @@ foreach name $eco_removed {
     set scan_in [$inst findITerm SCD]
     if {$q ne "NULL"} {
         if {[llength [$q getBTerms]]} { error "eco: $name drives a port" }
-        foreach iterm [$q getITerms] {
-            set master [[$iterm getInst] getMaster]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SCD" || ([string match sg13g2_dllrq* [$master getName]] && $pin eq "D")} {
-                if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} { error "eco: $name is in a chain but has no scan input" }
-                $iterm disconnect
-                $iterm connect [$scan_in getNet]
-                touch [$scan_in getNet]
-                puts "eco: chain past $name to [[$iterm getInst] getName]/$pin"
-            }
+        foreach iterm [chain_loads $q] {
+            if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} { error "eco: $name is in a chain but has no scan input" }
+            touch [$iterm getNet]
+            $iterm disconnect
+            $iterm connect [$scan_in getNet]
+            touch [$scan_in getNet]
+            puts "eco: chain past $name to [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
     foreach iterm [$inst getITerms] {
@@ -266,13 +288,10 @@ foreach inst $added {
         set q [new_net "${prefix}_q[llength $gates]_[lsearch $added $inst]"]
         [pin_of $inst Q] connect $q
     }
-    foreach iterm [$sibling_q getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        if {$pin eq "SCD" || ([string match sg13g2_dllrq* $master] && $pin eq "D")} {
-            $iterm disconnect
-            $iterm connect $q
-        }
+    foreach iterm [chain_loads $sibling_q] {
+        touch [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $q
     }
     [pin_of $inst SCD] connect $sibling_q
     [pin_of $inst SCE] connect [[pin_of $sibling SCE] getNet]
