@@ -10,6 +10,13 @@ synth = "build/eco3/1_synth.v"
 def = "build/eco3/hsb_chip/7_route.def"
 gds = "build/eco3/hsb_chip/hsb_chip.gds"
 
+# The kit's extra DRC rules run on one core for over an hour on this die and
+# are left out, as at a release; the record run of release 1.2 ran them on the
+# same base layout (runs/eco2.rst).
+[decks]
+density = true
+extra_rules = false
+
 # modes
 
 [[mode]]
