@@ -189,7 +189,7 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 [frozen]
 start = "build/eco2/hsb_chip/7_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["hold43100", "hold43137", "load_slew33577", "load_slew33578", "load_slew33771",
+except = ["hold43100", "hold43137", "load_slew21267", "load_slew33577", "load_slew33578", "load_slew33771",
     "load_slew33836", "u_core.u_decoder.u_packet._5575_", "u_core.u_decoder.u_packet._5576_",
     "u_core.u_decoder.u_packet._5577_", "u_core.u_decoder.u_packet._5578_",
     "u_core.u_decoder.u_packet._5579_", "u_core.u_decoder.u_packet._5580_",
@@ -201,7 +201,7 @@ except = ["hold43100", "hold43137", "load_slew33577", "load_slew33578", "load_sl
     "u_core.u_line_buffer.u_bank.bank_bist_en*2*$_DFF_PN0_",
     "u_core.u_line_buffer.u_bank.bank_bist_en*3*$_DFF_PN0_",
     "u_core.u_line_buffer.u_bank.bank_bist_en*4*$_DFF_PN0_", "u_core.u_mbist._0141_",
-    "u_core.u_mbist._0155_", "u_core.u_mbist.bist_en$_DFFE_PN0P_",
+    "u_core.u_mbist._0155_", "rebuffer8862", "u_core.u_mbist.bist_en$_DFFE_PN0P_",
     "u_core.u_decoder.u_packet.aif_channels*0*$_DFFE_PN1P_",
     "u_core.u_decoder.u_packet.aif_channels*1*$_DFFE_PN0P_",
     "u_core.u_decoder.u_packet.aif_channels*2*$_DFFE_PN0P_",
@@ -211,12 +211,12 @@ except = ["hold43100", "hold43137", "load_slew33577", "load_slew33578", "load_sl
     "u_core.u_line_buffer.u_bank.bank_bist_en*3*$_DFF_P_",
     "u_core.u_line_buffer.u_bank.bank_bist_en*4*$_DFF_P_", "u_core.u_mbist.bist_en$_DFFE_PP_",
     "u_core.u_mbist.busy_before$_DFF_P_"]
-reason = "names with brackets are matched with * for the brackets; placement: the patch removes the nine registers whose reset changes (the decoder's audio channel count, the BIST enable and its five bank copies) and the gates, hold and slew buffers that no longer drive anything; clock_tree: the patch adds ten registers, the nine of the new types and mbist's busy_before, each on the clock leaf of a register of its unit nearest to it with room under the fanout limit"
+reason = "names with brackets are matched with * for the brackets; placement: the patch removes the nine registers whose reset changes (the decoder's audio channel count, the BIST enable and its five bank copies) and the gates, hold and slew buffers and the inverter of a chain link that no longer drive anything; clock_tree: the patch adds ten registers, the nine of the new types and mbist's busy_before, each on the clock leaf of a register of its unit nearest to it with room under the fanout limit"
 
 # the ECO's own targets, set from the ECO stage's run before the sign-off
 # (runs/eco3.rst, Estimate): 39 cells of the patch with 2 buffers for full
-# nets and the 35 repair cells of its rounds, 24 cells removed, no cell of
-# release 1.2 moved or resized
+# nets and the 35 repair cells of its rounds, 24 cells removed (26 in the
+# final build), no cell of release 1.2 moved or resized
 [[goal]]
 figure = "cells_added"
 max = 150
