@@ -44,3 +44,18 @@ hsb_chip_eco2,setup_slack_ns,0.203245
 hsb_chip_eco2,synth_cells,72515
 hsb_chip_eco2,timed_endpoints,140420
 hsb_chip_eco2,wire_length_um,6.53606e+06
+hsb_chip_eco3,bench_latency_over_line_cycles,-62.6
+hsb_chip_eco3,bench_mpixels_per_s,227.29
+hsb_chip_eco3,cell_area_um2,1.72514e+06
+hsb_chip_eco3,core_area_um2,3.5036e+06
+hsb_chip_eco3,die_area_um2,6.31517e+06
+hsb_chip_eco3,excepted_endpoints,23454
+hsb_chip_eco3,exceptions,28
+hsb_chip_eco3,hold_slack_ns,0.049776
+hsb_chip_eco3,max_delays_ns,74.792
+hsb_chip_eco3,period_ns,6.5104
+hsb_chip_eco3,power_mw,187.541
+hsb_chip_eco3,setup_slack_ns,0.203427
+hsb_chip_eco3,synth_cells,72642
+hsb_chip_eco3,timed_endpoints,140416
+hsb_chip_eco3,wire_length_um,6.5494e+06

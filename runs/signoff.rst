@@ -1,6 +1,28 @@
 Sign-off
 ========
 
+Release 1.3 (ECO 3), 27 December 2026
+-------------------------------------
+
+``signoff run signoff/hsb_chip_eco3.toml --record`` on the layout of the final
+ECO 3 stage, from a clone of commit 4b1e2f2 whose build folder was this
+checkout's (19:25 to 20:35 UTC), with ``make eco3-checks`` beside it and the
+checkout guard around both: SIGNOFF PASS with 29 checks passed, every own check passed and the guard passed. The kit's extra DRC rules were left
+out, as at a release (signoff/hsb_chip_eco3.toml). The lock check was not
+applicable in that clone, which had no lock beside it; ``signoff lock`` on this
+checkout at the same commit passed (0 of 67 locked files changed). The two
+earlier whole runs on ECO 3 layouts and what they found are in runs/eco3.rst.
+
+Lines from the report::
+
+   PASS  frozen       7 of 7 items passed, 849 s
+   PASS  gatesim      24 of 24 items passed, 1250 s
+   PASS  mutants      2 of 2 items passed, 1624 s
+   PASS  lvs          27 of 27 items passed, 3710 s
+   PASS  drc          3 of 3 items passed, 4225 s
+   figures: ... power_mw=187.54 period_ns=6.5104 setup_slack_ns=0.20343 hold_slack_ns=0.049776 ...
+   SIGNOFF PASS hsb_chip_eco3: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
 Run time and memory, 27 December 2026
 -------------------------------------
 
