@@ -278,7 +278,9 @@ Link packets
 ------------
 
 Every packet is a header word, its payload words and a trailer word. The first
-word is sent first. tx_valid can be low between any two words of a packet.
+word is sent first. Packets follow each other without gaps while tx_ready is
+high, whatever link_up reads, and tx_valid can be low between any two words of
+a packet.
 
 .. list-table:: Header word
    :header-rows: 1
