@@ -480,8 +480,10 @@ Memory BIST
 -----------
 
 Writing BIST_CONTROL.start stops the receive path (its reset is held, and the line
-in progress is dropped), lets the packet on the link finish, then tests all 17
-macros in parallel through their BIST ports. A start while a run is busy is
+in progress is dropped), lets the packet on the link finish, together with a
+packet that the core has already begun behind it while tx_ready held back its
+last words, then tests all 17 macros in parallel through their BIST ports. A
+start while a run is busy is
 ignored. Each macro runs March C- once with each of three backgrounds, in this
 order: solid (P(a) = 0), address in data (P(a) = the address repeated, {6{a}} or
 {4{a}}) and incrementing (P(a) = a times the step 0x0201_0201_0201, or
